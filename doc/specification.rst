@@ -1,0 +1,563 @@
+Transmit leakage canceller specification
+========================================
+
+The canceller ``tlc`` removes the leakage of both Wi-Fi transmit chains from
+the Bluetooth receive samples of the combo chip. It sits on the Bluetooth
+receive path behind the shared 2.4 GHz antenna, and the chip has exactly one.
+
+For each Wi-Fi chain, a reference front end mixes the 500 MS/s transmit
+samples to the current hop channel with an NCO, decimates them by 32 to the
+15.625 MS/s Bluetooth rate (a CIC filter, then a halfband filter) and writes
+them into a delay RAM that lines them up with the leakage path. A basis unit
+forms the linear, third-order and fifth-order terms of each delayed sample
+and the regressor energy. The MAC lanes run a normalized LMS filter over
+those terms with a fused update, and the output stage subtracts the estimate
+from each received sample. When the radio hops, a hop controller saves the
+active coefficients to a per-channel store and loads the next channel's set
+as a warm start.
+
+The block is one flat level in ASAP7. There is no hardened partition, so the
+flat timing of the block is its own timing. Ports, configuration words and
+the outcome of every request that can meet another are given in the
+interface description (``doc/interface.rst``).
+
+Sizes
+-----
+
+The parameter ``LANES`` sets the size. Each lane holds 4 taps of each of the
+3 terms of each of the 2 chains, so it owns 24 coefficients, and the filter
+has ``T = 4 * LANES`` taps per term and chain. ``LANES`` may be 2 or 3 and
+is 2 by default.
+
+========================  =========================================
+Quantity                  Value at ``LANES`` = 2
+========================  =========================================
+Taps per term and chain   8
+Coefficients              48, 24 per lane
+Hop groups                40 (channel 0 to 79, group = channel / 2)
+Sample period             64 ``clk_core`` cycles (15.625 MS/s)
+Reference delay D         0 to 63 samples
+Macros                    7
+========================  =========================================
+
+Clocks
+------
+
+=============  ========  ===============================================
+Clock          Period    Source
+=============  ========  ===============================================
+``clk_core``   1.0 ns    port ``clk_core``, the master
+``clk_div2``   2.0 ns    on-block divider, rising edges on ``clk_core``
+``clk_div4``   4.0 ns    on-block divider, rising edges on ``clk_core``
+``scan_clk``   10.0 ns   port ``scan_clk``, scan shift only
+=============  ========  ===============================================
+
+``clk_core`` passes a test multiplexer that selects ``scan_clk`` while
+``test_mode`` is high. Its output is the clock root. A two-bit up counter
+``count`` on the root makes the divided clocks. ``clk_div2`` is the inverted
+bit 0 and ``clk_div4`` is bit 1, and each passes its own test multiplexer
+that selects the root in test mode. With this choice every rising edge of
+``clk_div4`` is the root edge at which ``count`` steps from 1 to 2, which is
+also a rising edge of ``clk_div2``. The SDC defines the generated clocks on
+the multiplexer outputs with the same alignment, so a path between any two
+of the functional clocks is timed against the edge that the silicon uses.
+
+The three functional clocks are one synchronous family. Every path between
+them is timed in both directions at every corner.
+
+Divider phase and ``div_sync``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top asserts ``div_sync`` for exactly one ``clk_core`` cycle, in the
+cycle that ends at a common rising edge of its own divided clocks. It does
+so every 64 ``clk_core`` cycles, and at least once while ``rst_n`` is low.
+Call that edge E0. The block aligns its divided clocks so that
+``clk_div4`` rises at E0 + 4k for every whole k, from the first edge after
+the divider has acted.
+
+``div_sync`` is captured at E0 by a flip-flop on the balanced ``clk_core``
+tree, and the divider acts at E0 + 1. A phase counter ``phase`` is loaded
+with 3 at E0 + 1 on every captured pulse and counts up at every other root
+edge. While the ``clk_core`` reset is asserted, a captured pulse also loads
+``count`` with 3 outright, so ``count`` leaves the unknown state in a
+four-state simulation. Outside reset, ``count`` steps only when its next
+value equals the next value of ``phase``, and holds otherwise. A pulse with
+the phase already in step changes nothing. A pulse with another phase holds
+``count`` for 1 to 3 cycles, which only lengthens a divided cycle, so a late
+or repeated pulse can never produce a short clock pulse.
+
+The divider is not reset by ``rst_n``. The divided clocks keep running
+while the domains' reset synchronizers clear, and the divider phase is the
+same after every reset.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through one reset
+synchronizer per domain (``clk_core``, ``clk_div2``, ``clk_div4``), each two
+flip-flops long. Behind the synchronizers every register has a synchronous
+reset, because ASAP7 has no scan flip-flop with an asynchronous reset. In
+test mode the synchronizers pass ``rst_n`` straight through, and they stay
+out of the scan chains.
+
+There is one reset input, so no domain can be reset alone. The three domain
+resets are asserted together and released in a fixed order, each at the
+third rising edge of its own clock after ``rst_n`` rises. Release ``rst_n``
+at least 100 ps away from a ``clk_core`` rising edge, so that the release
+edge is decided.
+
+========================  ==================================================
+Item                      Rule
+========================  ==================================================
+Minimum ``rst_n`` low     80 ``clk_core`` cycles
+``div_sync`` in reset     at least one pulse, ending 4 or more cycles before
+                          ``rst_n`` rises
+First accepted RX word    the one captured at the third ``clk_div4`` rising
+                          edge after ``rst_n`` rises
+Reference ports           ignored until the first type-0 sample is accepted
+========================  ==================================================
+
+The minimum length covers one ``div_sync`` interval (64 cycles) with a
+margin for its capture, the three ``clk_div4`` edges that the slowest
+synchronizer needs, and the longest pipeline flush. Every pipeline register
+is cleared by one edge of its clock while reset is asserted.
+
+What a reset leaves:
+
+* Every configuration field returns to its reset value (see the interface
+  description), and the block is disabled.
+* ``clean_valid`` is low and ``clean_i`` and ``clean_q`` are zero.
+* Every group valid bit is clear and no group owns the active set, so the
+  first pass after reset loads zeros and saves nothing.
+* The tap lines and the estimate are zero, and the front end is stopped and
+  cleared until the first type-0 sample.
+* The RAMs keep whatever they held. No result of the block depends on RAM
+  content that was not written since the reset.
+
+A reset in mid-traffic is a full restart. The slot grid, the decimation
+phase and every stored set start anew from the first type-0 sample after
+the reset.
+
+Sample slots
+------------
+
+The first type-0 sample accepted after reset starts the slot grid. Slot s
+begins at core cycle 0, when sample s is at the west pins. A slot is 64
+core cycles, 16 ``clk_div4`` cycles and 32 ``clk_div2`` cycles long, and it
+is numbered from s0, the slot of that first sample.
+
+A type-0 sample must arrive at the start of a slot. A slot without a sample
+produces no cleaned sample and its error is zero. A type-0 word at any
+other ``clk_div4`` cycle is dropped. Type-1 configuration words may use the
+15 ``clk_div4`` cycles between slot starts. The words between sample n-1
+and sample n form one packet, which takes effect in slot n. Words before the
+first sample take effect in slot s0.
+
+Reference sample j of a chain is the value at its pins during the
+``clk_div2`` cycle that starts at core cycle 2j, counted from core cycle 0
+of slot s0, so the slot s holds the reference samples 32s to 32s + 31 (with
+s counted from s0). A cycle in which the chain's ``ref_*_valid`` is low
+enters as the sample (0, 0).
+
+Schedule
+~~~~~~~~
+
+Core cycles count from the start of slot n-1, in which sample n-1 arrives.
+The schedule is fixed, and the RTL states the cycle of each stage.
+
+==========  =================================================================
+Core cycle  Step
+==========  =================================================================
+0           sample n-1 at the west pins
+1           delay RAM read for x(n), the word w(n-3-D)
+4           sample n-1 captured by the ``clk_div4`` input register
+8           cleaned sample n-1 and error e(n-1) registered in the output stage
+9           e(n-1) captured in ``clk_core``
+10 to 11    g(n-1) = step times e(n-1) formed; u(n) in the tap lines
+12          front-end start strobe (only in a slot that starts the front end)
+12 to 35    24 coefficient reads per lane, one per cycle
+36 to 46    pipeline drain, last write-back and accumulation
+40 to 43    word w(n-2) leaves the front end and is written to the delay RAM
+47 to 49    lane sum, rounding, estimate y(n) held in ``clk_core``
+14 to 60    regressor energy E(n) and the normalized step for g(n)
+52          y(n) captured in ``clk_div4``
+64          sample n at the west pins
+68          sample n captured, it uses y(n)
+72          cleaned sample n at the east pins' register
+==========  =================================================================
+
+The loop closes with 16 core cycles to spare. The cleaned sample leaves the
+output register in the second ``clk_div4`` cycle after the one in which the
+sample stood at the west pins, so the port-to-port latency is 2
+``clk_div4`` cycles against the 4 that the demodulator allows. The
+throughput is one cleaned sample per 64 core cycles, with a full update on
+every sample.
+
+Number formats
+--------------
+
+All values are two's complement unless named unsigned. ``>>>`` is an
+arithmetic shift right, which rounds toward minus infinity. ``sat_N(v)``
+limits v to the range of an N-bit signed number. Complex values are pairs of
+equal-width parts (I, Q).
+
+================  ============  =============================================
+Signal            Format        Note
+================  ============  =============================================
+reference input   12-bit        ``ref_*_i``, ``ref_*_q``
+RX input          12-bit        ``rx_i``, ``rx_q``
+mixer output      14-bit        per part
+CIC registers     34-bit        wrap modulo 2^34
+CIC output        16-bit
+delayed word x    16-bit        per part, halfband output
+basis terms u     16-bit        per part
+power p           16-bit        unsigned
+regressor energy  24-bit        unsigned
+normalized step   16-bit        unsigned
+error e           14-bit        per part, equals the cleaned sample
+scaled error g    20-bit        per part
+coefficient c     23-bit        per part, 46-bit RAM word {Q, I}
+estimate y        16-bit        per part, in units of 4 RX LSB
+cleaned output    14-bit        per part
+================  ============  =============================================
+
+Reference front end
+-------------------
+
+Both chains share one NCO. The front end starts at slot s0, and starts again
+at every slot m in which a new NCO word takes effect. A start sets the NCO
+phase to zero and clears every filter register, so every word after it is
+made only from reference samples from 32m on with the new NCO word. The
+front end runs at a fixed rate on ``clk_div2`` and never stalls.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The phase of reference sample j after a start at slot m is
+``phase(j) = ((j - 32m) * W) mod 2^20``, where W is the 20-bit NCO word.
+The table index is ``p = phase[19:12]``, with quadrant ``q = p[7:6]`` and
+address ``a = p[5:0]``. The quarter-wave table holds
+``TABLE[a] = round(2047 * sin(2 * pi * (a + 0.5) / 256))``:
+
+::
+
+   25 75 126 176 226 275 325 375 424 473 522 570 618 666 713 760
+   807 852 898 943 987 1031 1074 1116 1158 1199 1239 1279 1318 1356 1393 1430
+   1465 1500 1533 1566 1598 1629 1659 1688 1716 1743 1769 1793 1817 1840 1861 1881
+   1901 1919 1936 1951 1966 1979 1992 2003 2012 2021 2028 2035 2039 2043 2046 2047
+
+====  ===============  ===============
+q     sin              cos
+====  ===============  ===============
+0     TABLE[a]         TABLE[63 - a]
+1     TABLE[63 - a]    -TABLE[a]
+2     -TABLE[a]        -TABLE[63 - a]
+3     -TABLE[63 - a]   TABLE[a]
+====  ===============  ===============
+
+The mixer multiplies the sample r = (ri, rq) by exp(-j phase):
+
+::
+
+   mi = (ri * cos + rq * sin) >>> 11
+   mq = (rq * cos - ri * sin) >>> 11
+
+The phase restarts at zero at each start. The radio's receive mixer must
+also restart its phase at the start of the same slot when it retunes, so
+the phase between the two mixers, which the coefficients learn, is the same
+at every visit to a channel. Integration notes repeat this rule for the top
+level.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+The CIC has order 5, decimation 16 and differential delay 1, with 34-bit
+registers that wrap. With m(j) the mixer output and all values before the
+start zero, for each part:
+
+::
+
+   I0(j) = m(j)
+   Ik(j) = Ik(j - 1) + Ik-1(j)                       k = 1 .. 5
+   v(d)  = I5(32m + 16d + 15)                        d = 0, 1, 2, ...
+   C0(d) = v(d)
+   Ck(d) = Ck-1(d) - Ck-1(d - 1)                     k = 1 .. 5
+   q(d)  = C5(d) >>> 18                              16-bit
+
+The CIC gain is 2^20, so q is the mixer output times 4 at DC and cannot
+overflow.
+
+Halfband decimator
+~~~~~~~~~~~~~~~~~~
+
+The halfband filter has 11 taps ``H = [3, 0, -25, 0, 150, 256, 150, 0, -25,
+0, 3]`` (sum 512) and keeps every second output, with q(d) zero for d < 0:
+
+::
+
+   h(t) = sat_16((sum over i = 0 .. 10 of H[i] * q(2t + 1 - i)) >>> 9)
+
+Word w(m + t) holds h(t) of both chains, packed as
+``{b_q, b_i, a_q, a_i}`` with 16 bits each, chain a in the low half. Word
+w(s) is made from reference samples up to 32s + 31 and is written to the
+delay RAM in slot s + 1 (core cycles 40 to 43).
+
+Delay buffer
+------------
+
+The delay RAM holds 64 words and writes word w(s) at address s mod 64. For
+sample n it reads address (n - 3 - D) mod 64 in slot n - 1, at core cycle
+1, so
+
+::
+
+   x(n) = w(n - 3 - D)     if n - 3 - D >= v, else 0
+
+where v is the first valid word. v is set to m at slot s0, at every start of
+the front end, and at every slot m in which a new reference delay D takes
+effect. In that slot the tap lines are also cleared. After any of these
+events the tap lines therefore read zero until the first word made wholly
+after the event has travelled through the whole delay.
+
+The write of w(s) happens in slot s + 1 and the read of the same address
+happens in slot s + 3 + D, so for D = 0 to 62 the two never fall in one slot.
+At D = 63 the read and the write of one address fall in the same slot. The
+read comes first (core cycle 1 against 40 to 43) and returns the older word,
+which is the word that a delay of 63 asks for. The write and the read of one
+word are always at least 20 core cycles apart, which covers the crossing
+from ``clk_div2`` to ``clk_core`` inside the macro.
+
+Basis unit
+----------
+
+For each chain the basis unit forms three terms of the delayed word
+x = (xi, xq):
+
+::
+
+   p   = (xi * xi + xq * xq) >> 16                   unsigned, 0 .. 32768
+   t1  = x
+   t3  = (sat_16((xi * p) >>> 15), sat_16((xq * p) >>> 15))
+   t5  = (sat_16((t3i * p) >>> 15), sat_16((t3q * p) >>> 15))
+
+The tap lines hold the terms of x(n) to x(n - T), one more tap than the
+filter uses, so that both u(n) and u(n - 1) are at hand for the fused
+update. The regressor of tap k of term t of chain c at sample n is
+``u(n) = t(x_c(n - k))``, with k = 0 to T - 1.
+
+The regressor energy adds every regressor of every lane:
+
+::
+
+   E(n) = sum of ((ui * ui + uq * uq) >> 15) over all 6T regressors of u(n)
+
+The normalized step for sample n is
+
+::
+
+   nstep(n) = min(65535, floor(mu * 2^24 / (E(n) + 64)))
+
+where mu is the 8-bit step size in force in slot n - 1. An iterative divider
+computes it during slot n - 1, once E(n) is known.
+
+MAC lanes and estimate
+----------------------
+
+The pass in slot n forms the estimate y(n + 1) and applies the update with
+the error e(n). The scaled error is formed once per slot:
+
+::
+
+   g(n) = ((ei * nstep(n)) >>> 10, (eq * nstep(n)) >>> 10)
+
+Each lane then runs 24 passes, one per coefficient. Pass k reads c_k from
+the active RAM, updates it with the regressor of the previous sample,
+multiplies the result by the new regressor and writes it back:
+
+::
+
+   di  = (gi * ui(n) + gq * uq(n)) >>> 15            g times conj(u(n))
+   dq  = (gq * ui(n) - gi * uq(n)) >>> 15
+   c'  = (sat_23(ci + di), sat_23(cq + dq))
+   Pi  = c'i * ui(n + 1) - c'q * uq(n + 1)           exact
+   Pq  = c'i * uq(n + 1) + c'q * ui(n + 1)
+
+The products of all lanes are summed exactly, and the estimate is
+
+::
+
+   y(n + 1) = (sat_16((S_i + 2^21) >>> 22), sat_16((S_q + 2^21) >>> 22))
+
+The coefficient scale is 2^-20 per LSB, so c = 2^20 maps a full-scale
+delayed word to a quarter of the RX full scale in the 14-bit output units.
+With this scale and the shifts above the update equals the NLMS update
+mu / 256 * e * conj(u) / E in real units.
+
+The first slot after reset has no estimate, so y(s0) is zero. The pass in
+slot s0 loads zeros into the active set (see Hop swap) and its update adds
+nothing, because u(s0) is zero.
+
+Output stage
+------------
+
+For each sample n that arrives:
+
+::
+
+   clean(n) = sat_14(4 * rx(n) - y(n))   while enabled
+   clean(n) = 4 * rx(n)                  while disabled
+   e(n)     = clean(n) while enabled, else 0
+
+A slot without a sample has e(n) = 0. The cleaned sample is on
+``clean_i``, ``clean_q`` with ``clean_valid`` high for one ``clk_div4``
+cycle, 2 ``clk_div4`` cycles after the sample stood at the west pins.
+
+Configuration
+-------------
+
+Configuration words arrive in-band on the RX stream with ``rx_type`` high.
+Their format, fields and reset values are in the interface description. A
+packet takes effect in the slot that follows it. The hop channel selects
+the coefficient group, the NCO word starts the front end again, the step
+size applies from nstep(n + 1) for a packet before sample n, the reference
+delay sets a new v, and the enable switches the subtraction and the
+update.
+
+Hop swap
+--------
+
+A hop is a packet that writes the hop channel. The group is the channel
+divided by 2. The first sample after the packet, n, is estimated with the
+old coefficients, because y(n) was formed in slot n - 1. The pass in slot n
+forms y(n + 1) and swaps the sets:
+
+* Each coefficient of the new group is read from the store and sent
+  straight to the estimate multiplier and to the active-RAM write, with no
+  update. A group whose valid bit is clear reads as zero.
+* In the same pass the idle read port of the active RAM reads the old set,
+  the update multiplier adds g(n) times conj(u(n)) to it, and the updated
+  old set is written to the old group's store address. The old group's
+  valid bit is set.
+
+Every sample therefore still gets its full update, each word of the old set
+is read before the new set overwrites it, and the new channel's
+coefficients are in use by the second sample after the packet.
+
+==========================================  =================================
+Case                                        Outcome
+==========================================  =================================
+hop to another group                        swap as above
+hop to the current group                    nothing changes, normal pass
+channel in the same group                   nothing changes, normal pass
+hop to a group never saved                  new set is zero, old set saved
+hop while disabled                          swap as above, with e(n) = 0 the
+                                            old set is saved unchanged
+first pass after reset                      loads the current group (zero,
+                                            no valid bit is set), saves
+                                            nothing
+hop in consecutive packets                  each pass swaps, the second pass
+                                            saves the set loaded by the first
+packet ending just before a sample          same as any other packet
+channel 80 or more                          word ignored
+==========================================  =================================
+
+A coefficient set is therefore stored and restored through the store
+without loss, and the saved set equals the set that an unbroken filter
+would hold after the update with e(n).
+
+Memories
+--------
+
+=====================================  ===================  =======  ===========================
+Instance                               Macro                Count    Clocks
+=====================================  ===================  =======  ===========================
+``g_lane[k].u_lane.u_active.u_macro``  fakeregfile_32x46    1/lane   ``clk_core``
+``g_lane[k].u_lane.u_store_even``      fakeram_256x128      1/lane   ``clk_core``
+``g_lane[k].u_lane.u_store_odd``       fakeram_256x128      1/lane   ``clk_core``
+``u_delay.u_ram.u_macro``              fakeregfile_64x64    1        write ``clk_div2``,
+                                                                     read ``clk_core``
+=====================================  ===================  =======  ===========================
+
+The active RAM holds coefficient k of the lane at address k, as
+``{cq, ci}``. A pass reads address k at core cycle t and writes it back
+later in the same pass. The read of the next coefficient and the write-back
+of an earlier one fall in the same cycle on different addresses, and a read
+never meets a write of its own address within a slot.
+
+Each store RAM holds 6 words per group, at addresses ``6 * group`` to
+``6 * group + 5`` (0 to 239). A 128-bit word holds two coefficients in bits
+45:0 and 109:64. Coefficients 0 to 11 of a lane lie in ``u_store_even`` and
+12 to 23 in ``u_store_odd``, two per word in order. A hop pass makes one
+read and one write of each store RAM every 4 cycles, and a read and a write
+never fall in the same cycle.
+
+The macro models OR new data into old or lack the LEF's pins, so the
+project has its own behavioural models (``rtl/models``) with the LEF's pin
+names. A read gives the word on the outputs after the rising edge of the
+read clock, and a write takes effect at the rising edge of the write clock.
+Reset leaves the content as it was.
+
+Floorplan
+---------
+
+The core is sized so that standard cells, taps and macros fill 54% of it
+after scan insertion and before the clock tree, with the long side
+east-west at about 2:1. The estimate of 6,900 um2 of cells and 6,056 um2
+of macros (4 x 16.72 x 84.0 + 2 x 6.08 x 16.8 + 8.36 x 28.0) gives
+12,956 um2, and 12,956 / 0.54 = 23,990 um2, a core of about 220 x 110 um.
+The flow resizes the core from the cell area of the first synthesis.
+
+The data flows west to east. The front ends take the west third beside the
+``ref_`` pins, so the 48-bit 500 MHz bus stays short. The delay RAM sits at
+the east edge of the front ends with its pins facing west, and the basis
+unit just east of it. The four store RAMs stand against the north core edge
+in the east half as two mirrored pairs, the east pair flush with the east
+core edge and the pairs separated. Each pair faces a 10 um channel that
+holds its lane's store interface, and each lane has about 1,900 um2 of free
+rows beside its channel and below its pair. The active RAMs sit below the
+channel mouths. The output stage takes the south-east corner beside the
+``clean_`` pins, which stand on the east edge below the macros. The ``rx_``
+pins are on the south part of the west edge, so the receive path runs
+along the south corridor. ``clk_core`` and ``div_sync`` enter on the south
+edge near the middle of the sinks. Every macro keeps R0 or MY, so that its
+M4 pins stay on horizontal tracks, and sits flush with the core edge,
+because rows under 14 um get no taps.
+
+Clock tree
+----------
+
+The divider flip-flops and the three clock multiplexers are placed beside
+the clock pin, and the clock script balances the three trees. At every
+corner the insertion delay is at most 350 ps to ``clk_core`` sinks and 420
+ps to divided sinks, and the skew is at most 80 ps within each domain and
+between launch and capture on every cross-domain path. The SRAM clock pins
+are taken off the macro tree and hung on the register tree of their domain.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that form the
+block's supply pins. Straps cross every macro on M5 to reach its M4 supply
+pins. Signals route on M2 to M7. The static IR drop must stay at or below 3%
+of each rail at TT, counting 3 mW for each 256x128 macro and 2 mW for each
+other macro, with the activity of the sustained workload. In a hierarchy
+this share would be split between the levels, and the block is flat.
+
+Scan
+----
+
+All flip-flops but the reset synchronizers are scan flip-flops, stitched by
+location into 8 chains of about equal length. No chain crosses a clock
+domain, so no lockup latch is needed. In shift mode ``test_mode`` and
+``scan_en`` are 1 and every flip-flop runs on ``scan_clk``. The chains
+invert through ``SDFHx1``, whose only output is QN.
+
+Verification
+------------
+
+The reference model (``model/``) follows this specification bit for bit.
+Its generator writes the test inputs and the expected outputs into
+``tests/cases/``. The self-checking testbench drives the pins from those
+files and compares every cleaned sample. Its sustained run ``+test=workload``
+prints ``FIGURE cycles_per_sample`` and ``FIGURE latency_div4_cycles``, and
+its activity gives the power.
