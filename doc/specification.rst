@@ -225,7 +225,7 @@ Reference front end
 -------------------
 
 Both chains share one NCO. The front end starts at slot s0, and starts again
-at every slot m in which a new NCO word takes effect. A start sets the NCO
+at every slot m in which an NCO word takes effect. A start sets the NCO
 phase to zero and clears every filter register, so every word after it is
 made only from reference samples from 32m on with the new NCO word. The
 front end runs at a fixed rate on ``clk_div2`` and never stalls.
@@ -314,7 +314,7 @@ sample n it reads address (n - 3 - D) mod 64 in slot n - 1, at core cycle
    x(n) = w(n - 3 - D)     if n - 3 - D >= v, else 0
 
 where v is the first valid word. v is set to m at slot s0, at every start of
-the front end, and at every slot m in which a new reference delay D takes
+the front end, and at every slot m in which a reference delay D takes
 effect. In that slot the tap lines are also cleared. After any of these
 events the tap lines therefore read zero until the first word made wholly
 after the event has travelled through the whole delay.
@@ -485,11 +485,12 @@ of an earlier one fall in the same cycle on different addresses, and a read
 never meets a write of its own address within a slot.
 
 Each store RAM holds 6 words per group, at addresses ``6 * group`` to
-``6 * group + 5`` (0 to 239). A 128-bit word holds two coefficients in bits
-45:0 and 109:64. Coefficients 0 to 11 of a lane lie in ``u_store_even`` and
-12 to 23 in ``u_store_odd``, two per word in order. A hop pass makes one
-read and one write of each store RAM every 4 cycles, and a read and a write
-never fall in the same cycle.
+``6 * group + 5`` (0 to 239). A 128-bit word holds a pair of coefficients,
+2j in bits 45:0 and 2j + 1 in bits 109:64, and the other bits are written
+as zero. Pair j of a lane lies in ``u_store_even`` for even j and in
+``u_store_odd`` for odd j, at address ``6 * group + j / 2``. A hop pass
+therefore makes one read and one write of each store RAM every 4 cycles,
+and a read and a write never fall in the same cycle.
 
 The macro models OR new data into old or lack the LEF's pins, so the
 project has its own behavioural models (``rtl/models``) with the LEF's pin
