@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. Each row below gives a
+failing case that the review showed, its severity, the fix that the
+specification now carries, and the test or run that covers it. The status
+column says whether that test or run has been made and passed, and names
+the run in ``runs/`` where it has.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a plain up count, ``clk_div4`` rises where ``clk_div2`` falls.
+       A ``clk_div4`` to ``clk_div2`` path such as the NCO word then has
+       1 ns in silicon but 2 ns in STA, and the reference input budget
+       shrinks from 1.04 ns to 0.04 ns.
+     - high
+     - ``clk_div2`` is the inverted bit 0 and ``clk_div4`` is bit 1, so
+       every ``clk_div4`` rising edge is a ``clk_div2`` and ``clk_core``
+       rising edge, as the generated clocks in the SDC assume.
+     - RTL and SDC now. The 20-reset simulation checks the common edge
+       after every reset (not yet written).
+   * - R2
+     - The divider count is never reset, and holding or adding to an
+       unknown value stays unknown, so in a four-state simulation both
+       divided clocks and everything behind them stay unknown.
+     - high
+     - A ``div_sync`` pulse loads the count outright while the
+       ``clk_core`` reset is asserted. After release a pulse only compares
+       and holds.
+     - Four-state reset simulation in Icarus (not yet written).
+   * - R3
+     - ``div_sync`` captured by the divider flip-flops beside the clock pin
+       arrives about 250 ps before the mean clock arrival, outside the
+       window that sign-off allows for port registers.
+     - high
+     - ``div_sync`` is first captured by a flip-flop on the balanced
+       ``clk_core`` tree, and the divider acts one cycle later.
+     - ``signoff run`` timing and clocks, both modes, every corner (after
+       routing).
+   * - R4
+     - Reset leaves the active RAM and the delay RAM in use. A gate
+       simulation from random memories reads random coefficients and
+       unwritten delay words, and a reset in mid-traffic saves a stale set
+       as group 0.
+     - high
+     - Reset clears the group valid bits and marks no group active, so the
+       first pass loads zeros and saves nothing. The tap lines read zero
+       until the delay holds words written since the reset.
+     - Bench run ``test=reset``: reset in mid-traffic, an access in the
+       first cycle after release, then a hop to group 0. Gate simulation
+       from random starts and all ones in ``signoff run`` (after
+       synthesis).
+   * - R5
+     - The decimation phase follows the release of the ``clk_div2`` reset
+       synchronizer, which has no fixed relation to the receive slot, so
+       the delay moves by 2 ns steps from reset to reset and the cleaned
+       values change.
+     - high
+     - The first type-0 sample after reset starts the front end at a fixed
+       core cycle of its slot, so every delay-RAM write lands at a fixed
+       cycle. The specification gives the delay range (0 to 63) exactly and
+       the outcome where write and read meet.
+     - Bench run ``test=delay`` at D = 0 and D = 63 against the model, and
+       the 20-reset simulation (not yet written).
+   * - R6
+     - The east half is too dense. Each lane's region as drawn is about
+       1,870 um2 for about 1,520 um2 of cells, and the east half holds 58%
+       against 27% in the west before the tree and repair.
+     - medium
+     - The store pairs are separated, the east pair flush with the east
+       edge, each lane has about 1,900 um2 of free rows, and the active
+       RAMs sit below the channel mouths.
+     - First placement: local density and congestion map of the east
+       half, recorded in ``runs/``.
+   * - R7
+     - In the pass after a hop the plan applied no update, so the error of
+       that sample reached neither coefficient set.
+     - medium
+     - The hop pass sends the new set straight to the estimate multiplier
+       and the active RAM, and routes the old set from the idle read port
+       through the update multiplier to the store.
+     - Bench run ``test=hops``: the cleaned samples after a hop and after
+       a return to the saved group match the model, whose saved set is the
+       updated one.
+
+Cases from a second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a reference delay of 40, a hop packet changes the channel and the
+       NCO word. The delay RAM, the filter state and the tap lines still
+       hold words mixed to the old channel, so for over 40 samples the new
+       set multiplies unrelated words and is adapted with them.
+     - high
+     - An NCO word starts the front end again, with its filters cleared,
+       and restarts the delay validity, so the tap lines read zero until
+       words made wholly with the new NCO word leave the delay. The update
+       adds nothing while the regressors are zero, so the restored set is
+       kept.
+     - Bench run ``test=nco``: NCO change at D = 40 against the model.
+   * - S2
+     - The NCO phase at a hop was not defined. If the receiver's mixer and
+       the reference NCO differ in where they restart their phase, a
+       restored coefficient set is rotated, and subtracting its estimate
+       can double the leakage.
+     - high
+     - The NCO phase restarts at zero with reference sample 32m of the slot
+       in which the NCO word takes effect, and the radio's receive mixer
+       must restart its phase at the start of the same slot. The rule is in
+       the specification and the integration notes.
+     - Bench run ``test=hops``: a return to a saved channel, with leakage
+       made by a receiver model that follows the rule, cancels at once.
