@@ -182,10 +182,10 @@ class Radio:
         self.count = 2 * len(case.lines)
         self.references = [self.transmit(reference, chain) for chain in range(2)]
         self.valid = [np.ones(self.count, bool), np.ones(self.count, bool)]
-        for first, last, chain_names in gaps:
+        for first, last, chain_names, *stride in gaps:
             for chain in range(2):
                 if "ab"[chain] in chain_names:
-                    self.valid[chain][2 * first:2 * last] = False
+                    self.valid[chain][2 * first:2 * last:stride[0] if stride else 1] = False
         self.paths = [(70 + 32 * delay + extra, gain) for extra, gain in paths]
         self.rx_level = rx_level
         self.bluetooth = bluetooth
@@ -466,10 +466,13 @@ def config(folder):
     case.slot([(model.CHANNEL, 0xFFF85)])
     case.phase("channel with high data bits set")
     case.slots(20)
+    case.phase("reference valid low in every other cycle")
+    toggled = len(case.lines)
+    case.slots(12)
     case.slot([(model.STEP, 0)])
     case.phase("step size 0 again")
     case.slots(10)
-    radio = Radio(case, delay=3)
+    radio = Radio(case, delay=3, gaps=((toggled, toggled + 96, "a", 2), (toggled + 64, toggled + 192, "b", 3)))
     write_case(case, radio, folder)
 
 
@@ -519,7 +522,8 @@ def reset(folder):
 def resets(folder):
     case = Case("resets", 53)
     case.release(1)
-    positions = [(0, 0, 0), (5, 1, 2), (9, 2, 0), (15, 3, 1), (2, 2, 3), (12, 1, 0), (7, 0, 2), (14, 3, 0)]
+    positions = [(position, (position * 3) % 4, (position * 5) % 4) for position in (0, 9, 2, 13, 6, 15, 4, 11, 8, 1, 12,
+                                                                                    5, 14, 7, 10, 3)]
     for number, (position, fall_offset, shift) in enumerate(positions):
         channel = int(case.random.randint(80))
         case.phase(f"traffic on channel {channel}")
