@@ -308,7 +308,8 @@ module tlc_tb;
         end
       end
 
-      // Drive the inputs a quarter cycle after the edge
+      // Drive the inputs a quarter cycle after the edge. The block's divided clocks rise a delta step after
+      // clk_core, so inputs driven at the edge itself would race with them.
       #(period_ns * 0.25);
       div_sync = core_cycle + 1 == next_sync;
       if (div4_rise) begin
@@ -324,7 +325,7 @@ module tlc_tb;
         second_pending = 1'b0;
       end
 
-      // Sample the east pins mid-cycle; they may change only at a clk_div4 edge
+      // Sample the east pins mid-cycle. A change away from the expected clk_div4 edge shows a wrong divider phase.
       #(period_ns * 0.25);
       previous = sampled;
       sampled = {clean_valid, clean_i, clean_q};
