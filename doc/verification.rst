@@ -1,0 +1,211 @@
+Verification
+============
+
+The canceller is checked at its pins against a bit-exact reference model
+that was written from the specification and the interface description, by
+a different author than the RTL. The model (``model/tlc_model.py``) takes
+the pin values of every ``clk_div4`` cycle and gives the cleaned sample, or
+the idle value, that the east pins must show in every cycle. The generator
+(``model/generate.py``) builds each test case, runs the model on it and
+writes both into ``tests/cases/NAME/``, so the testbench
+(``tb/tlc_tb.sv``) needs no model at run time and compares every cycle.
+
+Running the checks
+------------------
+
+You need Python 3 with numpy for the model and the generator, and
+Verilator 5 for the testbench.
+
+.. code-block:: sh
+
+   python3 model/test_model.py        # checks of the model itself
+   python3 model/generate.py          # rewrites tests/cases
+   python3 model/generate.py --check  # fails if tests/cases is stale
+
+The generator is deterministic. Never edit the case files by hand. Change
+the generator, rerun it and commit both.
+
+Sign-off builds the testbench with ``verilator --binary --timing`` and
+runs it once per entry of the bench's ``plusargs`` in ``design.json``, from
+the repository root, with ``+period_ns=1`` added last. To run a case
+yourself, build the testbench from the root with the RTL, the macro models
+and the kit cell models, then run it:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -O1 \
+       --top-module tlc_tb -Mdir build/bench -o bench -Irtl \
+       rtl/models/*.sv rtl/*.sv tb/kit_cells.sv tb/tlc_tb.sv
+   build/bench/bench +test=hops +period_ns=1
+
+Every run prints the phase of its case as it starts, each change of
+``rst_n`` and of the ``div_sync`` phase, and a count of compared samples
+every 4096 cycles. A passing run ends with the count of compared samples
+and ``BENCH PASS``. A failing run prints an ``ERROR`` line with the cycle,
+the expected and the received pins, and stops with ``BENCH FAIL`` after 8
+errors or at the end of the case. A watchdog stops a run that takes more
+than 8 core cycles per ``clk_div4`` cycle of its case.
+
+How the testbench works
+-----------------------
+
+The testbench makes ``clk_core`` with the period of ``+period_ns``, holds
+``rst_n`` low from time zero and pulses ``div_sync`` for one core cycle
+every 64 cycles. The first pulse comes at a core cycle that each case
+chooses, so the divider starts from a different phase in every run. The
+testbench follows the block's divider count and phase as the specification
+describes them, so it knows where the block's ``clk_div2`` and ``clk_div4``
+rise, also while a pulse with another phase lengthens a divided cycle.
+
+Each line of ``stimulus.hex`` is one ``clk_div4`` cycle. The testbench
+drives the RX word at the ``clk_div4`` edge, the first reference sample at
+the same edge and the second at the next ``clk_div2`` edge, each a quarter
+of a core cycle after the edge. It drives ``rst_n`` from the line's level,
+half a core cycle after the core edge that the line names, so ``rst_n``
+never changes near a clock edge. ``scan_clk``, ``scan_en``, ``test_mode``
+and ``scan_in`` stay at 0.
+
+=========  ============  =====================================================
+Bits       Field         Use
+=========  ============  =====================================================
+139:137    unused        zero
+136:135    phase move    move the ``div_sync`` phase by 1 to 3 core cycles
+                         from the start of this cycle
+134:133    offset        core cycle of this line in which ``rst_n`` changes
+132        reset         ``rst_n`` low
+131:104    RX            ``rx_valid``, ``rx_type``, ``rx_i``, ``rx_q``
+103:52     reference 1   both valids and both chains, first ``clk_div2`` cycle
+51:0       reference 2   the same for the second ``clk_div2`` cycle
+=========  ============  =====================================================
+
+Each line of ``expected.hex`` gives the check of the east pins in the same
+cycle. The testbench samples ``clean_valid``, ``clean_i`` and ``clean_q``
+in the middle of every core cycle. The last sample of a ``clk_div4`` cycle
+is checked against the line, and a change in any other core cycle than the
+first of a ``clk_div4`` cycle is an error, which places the block's divider
+phase at the pins.
+
+======  ===============================================================
+Mode    Check
+======  ===============================================================
+0       none (the cycle in which ``rst_n`` falls, and the first cycle)
+1       ``clean_valid`` low, ``clean_i`` and ``clean_q`` hold their value
+2       ``clean_valid`` high with the model's cleaned sample
+3       ``clean_valid`` low and both samples zero (in and after reset)
+4       ``clean_valid`` high, value not compared (see below)
+======  ===============================================================
+
+The third file, ``phases.hex``, holds the names of the case's phases and
+the cycle at which each starts, for the progress lines.
+
+Stimulus
+--------
+
+The reference chains carry Wi-Fi-like complex noise, shaped to a 20 MHz
+channel, with gaps in which ``ref_*_valid`` is low and the pins carry
+random values. Each chain is distorted with third- and fifth-order terms
+and passed through a short channel. The sum reaches the RX path through
+one or two paths at a delay that matches the reference delay of the case,
+and is mixed down by a receive mixer that restarts its phase with the
+front end, as the specification requires of the radio. It is filtered to
+the Bluetooth band and sampled at the slot starts, and a weaker GFSK-like
+signal and noise are added before quantization to 12 bits. Words that the
+block must ignore (during reset, without ``rx_valid``, or off the slot
+grid) carry samples and configuration words that would change the outcome
+if they were taken.
+
+The cases drive the reference at about 5 dB below full scale and use step
+sizes of 20 to 28. At lower levels the regressor energy E stays below
+256 times mu, the normalized step stays at its ceiling of 65535, and the
+filter adapts too slowly for a short run. The workload reaches about 19 dB
+of cancellation in its last 300 samples.
+
+Runs
+----
+
+=====================  ==============================================  ======================================
+Run                    What it covers                                  Finding or interface case
+=====================  ==============================================  ======================================
+``+test=workload``     1100 samples on one channel at delay 12 with    throughput and latency goals, power
+                       enable on, three Wi-Fi gaps (one on chain B     activity, reference valid low enters
+                       only) and a step size change. Prints            as zero
+                       ``FIGURE cycles_per_sample`` and
+                       ``FIGURE latency_div4_cycles``
+``+test=hops``         hop to a never-saved group, back-to-back hops,  R7, S2, hop cases in the interface
+                       return to a saved group, hop to the current     description
+                       group and to a channel of the same group,
+                       hop while disabled, a packet ending in the
+                       cycle before a sample, hops without an NCO
+                       word
+``+test=config``       every field, codes 5 to 15, channel 95,         configuration words, two words of
+                       high data bits, two words of one field in one   one field, type-0 word off the slot
+                       packet, a rewritten delay, enable words,        grid, missing samples, reference
+                       off-grid samples, words without ``rx_valid``,   valid low
+                       missing samples, reference valids low in
+                       every second and third cycle
+``+test=reset``        reset during a hop pass in mid-traffic, a       R4, RX word during reset or before
+                       configuration word in the first accepted        the third ``clk_div4`` edge
+                       cycle, then a hop to group 0 that must load
+                       zeros; minimum-length resets during a hop pass
+                       and in mid-packet, with a sample in the first
+                       accepted cycle
+``+test=resets``       16 resets of 80 core cycles, asserted in each   R2, R5, minimum reset length, reset
+                       of the 16 ``clk_div4`` cycles of a slot at      in each cycle of a transfer
+                       every core offset, with the divider phase
+                       moved by 0 to 3 inside, each followed by
+                       traffic on a new channel
+``+test=divsync``      divider phase moved inside the first reset,     R2, divider sync
+                       then by 1, 2 and 3 core cycles after release,
+                       traffic on the new phase, a move by 2 in
+                       traffic (timing only), and a reset with a move
+``+test=delay``        reference delay 0, then 63, with leakage on     R5, delay RAM write against read
+                       two paths at the two delays
+``+test=nco``          reference delay 40, a hop with a new NCO word,  S1, change of delay or NCO word while
+                       and the same NCO word written again             running
+``+test=fullscale``    full-scale references and RX, coefficients      saturation of c, y and the cleaned
+                       saturating high and low, a frozen set that      sample, disabled output 4 rx
+                       saturates the estimate and the output, and
+                       full-scale RX while disabled
+=====================  ==============================================  ======================================
+
+The generator asserts that each case does what it claims. The hops case
+must cancel at least 6 dB more in the first 20 samples after a return to a
+saved group than after a hop to a never-saved one, and the fullscale case
+must saturate the coefficients, the estimate and the cleaned sample in
+both directions.
+
+Rules where the specification leaves room
+-----------------------------------------
+
+The model follows these rules, and the cases are built so that the last
+two never arise in a compared sample.
+
+* The tap lines are cleared at the start of the slot in which an NCO word
+  or a reference delay takes effect, before that slot's pass. The pass
+  therefore uses zero for both u(m) and u(m + 1), and the update with e(m)
+  adds nothing.
+* Reference samples 0 and 1 of slot s0 are the values in the ``clk_div4``
+  cycle of the first sample, as the sample numbering gives, although that
+  sample is captured only at the end of the cycle.
+* A configuration word in the first ``clk_div4`` cycle of a slot belongs to
+  the packet of the next slot. The cases send none.
+* A packet directly before a missing sample would take effect in the slot
+  after the packet by the specification and in the slot of the next sample
+  by the interface description. The cases send none.
+* After a ``div_sync`` pulse with another phase during traffic, a slot is
+  longer than 64 core cycles, which the specification does not cover. The
+  testbench then checks that every sample still gives one cleaned sample 2
+  ``clk_div4`` cycles later, but not its value, until the next reset.
+
+Model checks
+------------
+
+``model/test_model.py`` checks the NCO table against its formula and the
+quadrant rule against the sine, the CIC and halfband against the same
+filters written as plain sums, the DC gain of 4, the first adapted
+coefficient at delays 0, 5 and 63, that an NCO change keeps the set while
+the tap lines are zero, the outcome of every hop case, the update against
+the NLMS update in real units, and a run with ``LANES`` of 3. It runs every
+committed case through the model and compares the result with
+``expected.hex``, and it corrupts one expected sample to show that the
+comparison reports exactly that cycle.
