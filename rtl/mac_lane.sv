@@ -1,0 +1,445 @@
+// MAC lane
+
+module mac_lane (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  input  logic        pass_enable,
+  input  logic        pass_start,
+  input  logic        swap,
+  input  logic        load_valid,
+  input  logic        store_even_enable,
+  input  logic        store_even_write,
+  input  logic [7:0]  store_even_address,
+  input  logic        store_odd_enable,
+  input  logic        store_odd_write,
+  input  logic [7:0]  store_odd_address,
+  input  logic [19:0] scaled_error_i,
+  input  logic [19:0] scaled_error_q,
+  input  logic [31:0] regressor_old,
+  input  logic [31:0] regressor_new,
+  output logic [45:0] partial_i_sum,
+  output logic [45:0] partial_i_carry,
+  output logic [45:0] partial_q_sum,
+  output logic [45:0] partial_q_carry
+);
+
+  logic               gate_enable;
+  logic               pass_clk;
+
+  logic               read_enable;
+  logic [4:0]         read_address;
+  logic [4:1]         stage_valid;
+  logic [4:0]         stage_index [1:4];
+
+  logic [45:0]        active_read_data;
+  logic [45:0]        coefficient_read;
+  logic [45:0]        coefficient_delayed;
+  logic [45:0]        coefficient_aligned;
+
+  logic signed [19:0] gi;
+  logic signed [19:0] gq;
+  logic signed [15:0] old_i;
+  logic signed [15:0] old_q;
+  logic signed [27:0] gi_ui_high;
+  logic signed [27:0] gi_ui_low;
+  logic signed [27:0] gq_uq_high;
+  logic signed [27:0] gq_uq_low;
+  logic signed [27:0] gq_ui_high;
+  logic signed [27:0] gq_ui_low;
+  logic signed [27:0] gi_uq_high;
+  logic signed [27:0] gi_uq_low;
+
+  logic [36:0]        update_i_terms [4];
+  logic [36:0]        update_q_terms [4];
+  logic [36:0]        update_i_level1_sum;
+  logic [36:0]        update_i_level1_majority;
+  logic [36:0]        update_i_level1_carry;
+  logic [36:0]        update_i_level2_sum;
+  logic [36:0]        update_i_level2_majority;
+  logic [36:0]        update_i_level2_carry;
+  logic [36:0]        update_q_level1_sum;
+  logic [36:0]        update_q_level1_majority;
+  logic [36:0]        update_q_level1_carry;
+  logic [36:0]        update_q_level2_sum;
+  logic [36:0]        update_q_level2_majority;
+  logic [36:0]        update_q_level2_carry;
+  logic [18:0]        update_i_low;
+  logic [18:0]        update_q_low;
+  logic [2:0]         update_i_kept;
+  logic [2:0]         update_q_kept;
+  logic               update_i_carry_in;
+  logic               update_q_carry_in;
+  logic [18:0]        update_i_high_sum;
+  logic [18:0]        update_i_high_carry;
+  logic [18:0]        update_q_high_sum;
+  logic [18:0]        update_q_high_carry;
+  logic [18:0]        update_i_high;
+  logic [18:0]        update_q_high;
+  logic signed [20:0] update_i;
+  logic signed [20:0] update_q;
+
+  logic signed [23:0] updated_i_wide;
+  logic signed [23:0] updated_q_wide;
+  logic [22:0]        updated_i;
+  logic [22:0]        updated_q;
+  logic [45:0]        updated_coefficient;
+  logic [45:0]        updated_previous;
+  logic [45:0]        new_coefficient;
+  logic [45:0]        use_coefficient;
+  logic               write_enable;
+  logic [4:0]         write_address;
+
+  logic               even_enable;
+  logic               even_write;
+  logic [7:0]         even_address;
+  logic               odd_enable;
+  logic               odd_write;
+  logic [7:0]         odd_address;
+  logic               even_reading;
+  logic               odd_reading;
+  logic [127:0]       store_write_data;
+  logic [127:0]       store_even_read_data;
+  logic [127:0]       store_odd_read_data;
+  logic [127:0]       store_pair;
+
+  logic signed [22:0] ci;
+  logic signed [22:0] cq;
+  logic signed [15:0] new_i;
+  logic signed [15:0] new_q;
+  logic signed [30:0] ci_ui_high;
+  logic signed [30:0] ci_ui_low;
+  logic signed [30:0] cq_uq_high;
+  logic signed [30:0] cq_uq_low;
+  logic signed [30:0] ci_uq_high;
+  logic signed [30:0] ci_uq_low;
+  logic signed [30:0] cq_ui_high;
+  logic signed [30:0] cq_ui_low;
+  logic               accumulate_valid;
+  logic               accumulate_first;
+
+  logic [45:0]        estimate_i_terms [6];
+  logic [45:0]        estimate_q_terms [6];
+  logic [45:0]        estimate_i_level1_sum;
+  logic [45:0]        estimate_i_level1_carry;
+  logic [45:0]        estimate_i_level2_sum;
+  logic [45:0]        estimate_i_level2_carry;
+  logic [45:0]        estimate_i_level3_sum;
+  logic [45:0]        estimate_i_level3_carry;
+  logic [45:0]        estimate_i_level4_sum;
+  logic [45:0]        estimate_i_level4_carry;
+  logic [45:0]        estimate_q_level1_sum;
+  logic [45:0]        estimate_q_level1_carry;
+  logic [45:0]        estimate_q_level2_sum;
+  logic [45:0]        estimate_q_level2_carry;
+  logic [45:0]        estimate_q_level3_sum;
+  logic [45:0]        estimate_q_level3_carry;
+  logic [45:0]        estimate_q_level4_sum;
+  logic [45:0]        estimate_q_level4_carry;
+
+  // Form the full-adder carry of three vectors
+  function automatic logic [45:0] majority(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // Limit to 23 bits
+  function automatic logic [22:0] saturate_23(input logic signed [23:0] value);
+    if (value[23] != value[22]) begin
+      return value[23] ? 23'h400000 : 23'h3fffff;
+    end
+    return value[22:0];
+  endfunction
+
+  // Gate the pass pipeline, edges 11 to 41
+  assign gate_enable = pass_enable | rst;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(pass_clk)
+  );
+
+  // Issue reads of coefficients 0 to 23, read at cycles 12 to 35
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      read_enable <= 1'b0;
+      read_address <= '0;
+    end else if (pass_start) begin
+      read_enable <= 1'b1;
+      read_address <= '0;
+    end else if (read_enable) begin
+      read_enable <= read_address != 5'd23;
+      read_address <= read_address + 5'd1;
+    end
+  end
+
+  // Carry the pass index along the pipeline
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:1], read_enable};
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    stage_index[1] <= read_address;
+    stage_index[2] <= stage_index[1];
+    stage_index[3] <= stage_index[2];
+    stage_index[4] <= stage_index[3];
+  end
+
+  // Read coefficient k at 12 + k and write it at 17 + k
+  ram_active u_active (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(active_read_data),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(use_coefficient)
+  );
+
+  // Register the coefficient at 13 + k and align it with the update at 15 + k
+  always_ff @(posedge pass_clk) begin
+    coefficient_read <= active_read_data;
+    coefficient_delayed <= coefficient_read;
+    coefficient_aligned <= coefficient_delayed;
+  end
+
+  // Split the previous regressor into bytes
+  assign gi = scaled_error_i;
+  assign gq = scaled_error_q;
+  assign old_i = regressor_old[15:0];
+  assign old_q = regressor_old[31:16];
+
+  // Form the update partial products, 13 + k
+  always_ff @(posedge pass_clk) begin
+    gi_ui_high <= gi * $signed(old_i[15:8]);
+    gi_ui_low <= gi * $signed({1'b0, old_i[7:0]});
+    gq_uq_high <= gq * $signed(old_q[15:8]);
+    gq_uq_low <= gq * $signed({1'b0, old_q[7:0]});
+    gq_ui_high <= gq * $signed(old_i[15:8]);
+    gq_ui_low <= gq * $signed({1'b0, old_i[7:0]});
+    gi_uq_high <= gi * $signed(old_q[15:8]);
+    gi_uq_low <= gi * $signed({1'b0, old_q[7:0]});
+  end
+
+  // Align the update terms, di = gi ui + gq uq and dq = gq ui - gi uq
+  // The subtracted terms are inverted here, and the ones that complete their
+  // negation enter as the free low carry bits below.
+  assign update_i_terms[0] = 37'(gi_ui_high) << 8;
+  assign update_i_terms[1] = 37'(gq_uq_high) << 8;
+  assign update_i_terms[2] = 37'(gi_ui_low);
+  assign update_i_terms[3] = 37'(gq_uq_low);
+  assign update_q_terms[0] = 37'(gq_ui_high) << 8;
+  assign update_q_terms[1] = ~(37'(gi_uq_high) << 8);
+  assign update_q_terms[2] = 37'(gq_ui_low);
+  assign update_q_terms[3] = ~37'(gi_uq_low);
+
+  // Compress four terms to two
+  assign update_i_level1_sum = update_i_terms[0] ^ update_i_terms[1] ^ update_i_terms[2];
+  assign update_i_level1_majority = (update_i_terms[0] & update_i_terms[1]) | (update_i_terms[0] & update_i_terms[2]) | (update_i_terms[1] & update_i_terms[2]);
+  assign update_i_level1_carry = {update_i_level1_majority[35:0], 1'b0};
+  assign update_i_level2_sum = update_i_level1_sum ^ update_i_level1_carry ^ update_i_terms[3];
+  assign update_i_level2_majority = (update_i_level1_sum & update_i_level1_carry) | (update_i_level1_sum & update_i_terms[3]) | (update_i_level1_carry & update_i_terms[3]);
+  assign update_i_level2_carry = {update_i_level2_majority[35:0], 1'b0};
+  assign update_q_level1_sum = update_q_terms[0] ^ update_q_terms[1] ^ update_q_terms[2];
+  assign update_q_level1_majority = (update_q_terms[0] & update_q_terms[1]) | (update_q_terms[0] & update_q_terms[2]) | (update_q_terms[1] & update_q_terms[2]);
+  assign update_q_level1_carry = {update_q_level1_majority[35:0], 1'b1};
+  assign update_q_level2_sum = update_q_level1_sum ^ update_q_level1_carry ^ update_q_terms[3];
+  assign update_q_level2_majority = (update_q_level1_sum & update_q_level1_carry) | (update_q_level1_sum & update_q_terms[3]) | (update_q_level1_carry & update_q_terms[3]);
+  assign update_q_level2_carry = {update_q_level2_majority[35:0], 1'b1};
+
+  // Add the low 18 bits, 14 + k
+  assign update_i_low = {1'b0, update_i_level2_sum[17:0]} + {1'b0, update_i_level2_carry[17:0]};
+  assign update_q_low = {1'b0, update_q_level2_sum[17:0]} + {1'b0, update_q_level2_carry[17:0]};
+
+  always_ff @(posedge pass_clk) begin
+    update_i_kept <= update_i_low[17:15];
+    update_q_kept <= update_q_low[17:15];
+    update_i_carry_in <= update_i_low[18];
+    update_q_carry_in <= update_q_low[18];
+    update_i_high_sum <= update_i_level2_sum[36:18];
+    update_i_high_carry <= update_i_level2_carry[36:18];
+    update_q_high_sum <= update_q_level2_sum[36:18];
+    update_q_high_carry <= update_q_level2_carry[36:18];
+  end
+
+  // Add the high bits and shift right by 15, 15 + k
+  assign update_i_high = update_i_high_sum + update_i_high_carry + 19'(update_i_carry_in);
+  assign update_q_high = update_q_high_sum + update_q_high_carry + 19'(update_q_carry_in);
+
+  always_ff @(posedge pass_clk) begin
+    update_i <= {update_i_high[17:0], update_i_kept};
+    update_q <= {update_q_high[17:0], update_q_kept};
+  end
+
+  // Update the coefficient and pick the set for the estimate, 16 + k
+  assign updated_i_wide = $signed(coefficient_aligned[22:0]) + update_i;
+  assign updated_q_wide = $signed(coefficient_aligned[45:23]) + update_q;
+  assign updated_i = saturate_23(updated_i_wide);
+  assign updated_q = saturate_23(updated_q_wide);
+
+  always_ff @(posedge pass_clk) begin
+    updated_coefficient <= {updated_q, updated_i};
+    updated_previous <= updated_coefficient;
+    if (swap) begin
+      use_coefficient <= new_coefficient;
+    end else begin
+      use_coefficient <= {updated_q, updated_i};
+    end
+  end
+
+  // Write back at 17 + k
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= stage_valid[4];
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    write_address <= stage_index[4];
+  end
+
+  // Copy the store control one cycle after the hop controller
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      even_enable <= 1'b0;
+      even_write <= 1'b0;
+      odd_enable <= 1'b0;
+      odd_write <= 1'b0;
+      even_reading <= 1'b0;
+      odd_reading <= 1'b0;
+    end else begin
+      even_enable <= store_even_enable;
+      even_write <= store_even_write;
+      odd_enable <= store_odd_enable;
+      odd_write <= store_odd_write;
+      even_reading <= even_enable & ~even_write;
+      odd_reading <= odd_enable & ~odd_write;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    even_address <= store_even_address;
+    odd_address <= store_odd_address;
+  end
+
+  // Pack pair j of coefficients 2j and 2j + 1, written at 18 + 2j
+  assign store_write_data = {18'd0, updated_coefficient, 18'd0, updated_previous};
+
+  ram_store u_store_even (
+    .clk(clk),
+    .enable(even_enable),
+    .write(even_write),
+    .address(even_address),
+    .write_data(store_write_data),
+    .read_data(store_even_read_data)
+  );
+
+  ram_store u_store_odd (
+    .clk(clk),
+    .enable(odd_enable),
+    .write(odd_write),
+    .address(odd_address),
+    .write_data(store_write_data),
+    .read_data(store_odd_read_data)
+  );
+
+  // Register the pair read at 13 + 2j, 14 + 2j
+  always_ff @(posedge pass_clk) begin
+    if (even_reading) begin
+      store_pair <= store_even_read_data;
+    end else if (odd_reading) begin
+      store_pair <= store_odd_read_data;
+    end
+  end
+
+  // Take coefficient k of the new set, 15 + k
+  always_ff @(posedge pass_clk) begin
+    if (!load_valid) begin
+      new_coefficient <= '0;
+    end else if (stage_index[3][0]) begin
+      new_coefficient <= store_pair[109:64];
+    end else begin
+      new_coefficient <= store_pair[45:0];
+    end
+  end
+
+  // Split the new regressor into bytes
+  assign ci = use_coefficient[22:0];
+  assign cq = use_coefficient[45:23];
+  assign new_i = regressor_new[15:0];
+  assign new_q = regressor_new[31:16];
+
+  // Form the estimate partial products, 17 + k
+  always_ff @(posedge pass_clk) begin
+    ci_ui_high <= ci * $signed(new_i[15:8]);
+    ci_ui_low <= ci * $signed({1'b0, new_i[7:0]});
+    cq_uq_high <= cq * $signed(new_q[15:8]);
+    cq_uq_low <= cq * $signed({1'b0, new_q[7:0]});
+    ci_uq_high <= ci * $signed(new_q[15:8]);
+    ci_uq_low <= ci * $signed({1'b0, new_q[7:0]});
+    cq_ui_high <= cq * $signed(new_i[15:8]);
+    cq_ui_low <= cq * $signed({1'b0, new_i[7:0]});
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      accumulate_valid <= 1'b0;
+      accumulate_first <= 1'b0;
+    end else begin
+      accumulate_valid <= write_enable;
+      accumulate_first <= write_enable && write_address == 5'd0;
+    end
+  end
+
+  // Align the estimate terms, Pi = ci ui - cq uq and Pq = ci uq + cq ui
+  // The first pass starts from zero. The subtracted terms are inverted, and
+  // the ones that complete their negation enter as free low carry bits.
+  assign estimate_i_terms[0] = accumulate_first ? '0 : partial_i_sum;
+  assign estimate_i_terms[1] = accumulate_first ? '0 : partial_i_carry;
+  assign estimate_i_terms[2] = 46'(ci_ui_high) << 8;
+  assign estimate_i_terms[3] = 46'(ci_ui_low);
+  assign estimate_i_terms[4] = ~(46'(cq_uq_high) << 8);
+  assign estimate_i_terms[5] = ~46'(cq_uq_low);
+  assign estimate_q_terms[0] = accumulate_first ? '0 : partial_q_sum;
+  assign estimate_q_terms[1] = accumulate_first ? '0 : partial_q_carry;
+  assign estimate_q_terms[2] = 46'(ci_uq_high) << 8;
+  assign estimate_q_terms[3] = 46'(ci_uq_low);
+  assign estimate_q_terms[4] = 46'(cq_ui_high) << 8;
+  assign estimate_q_terms[5] = 46'(cq_ui_low);
+
+  // Compress six terms to two in three levels
+  assign estimate_i_level1_sum = estimate_i_terms[0] ^ estimate_i_terms[1] ^ estimate_i_terms[2];
+  assign estimate_i_level1_carry = (majority(estimate_i_terms[0], estimate_i_terms[1], estimate_i_terms[2]) << 1) | 46'd1;
+  assign estimate_i_level2_sum = estimate_i_terms[3] ^ estimate_i_terms[4] ^ estimate_i_terms[5];
+  assign estimate_i_level2_carry = (majority(estimate_i_terms[3], estimate_i_terms[4], estimate_i_terms[5]) << 1) | 46'd1;
+  assign estimate_i_level3_sum = estimate_i_level1_sum ^ estimate_i_level1_carry ^ estimate_i_level2_sum;
+  assign estimate_i_level3_carry = majority(estimate_i_level1_sum, estimate_i_level1_carry, estimate_i_level2_sum) << 1;
+  assign estimate_i_level4_sum = estimate_i_level3_sum ^ estimate_i_level3_carry ^ estimate_i_level2_carry;
+  assign estimate_i_level4_carry = majority(estimate_i_level3_sum, estimate_i_level3_carry, estimate_i_level2_carry) << 1;
+  assign estimate_q_level1_sum = estimate_q_terms[0] ^ estimate_q_terms[1] ^ estimate_q_terms[2];
+  assign estimate_q_level1_carry = majority(estimate_q_terms[0], estimate_q_terms[1], estimate_q_terms[2]) << 1;
+  assign estimate_q_level2_sum = estimate_q_terms[3] ^ estimate_q_terms[4] ^ estimate_q_terms[5];
+  assign estimate_q_level2_carry = majority(estimate_q_terms[3], estimate_q_terms[4], estimate_q_terms[5]) << 1;
+  assign estimate_q_level3_sum = estimate_q_level1_sum ^ estimate_q_level1_carry ^ estimate_q_level2_sum;
+  assign estimate_q_level3_carry = majority(estimate_q_level1_sum, estimate_q_level1_carry, estimate_q_level2_sum) << 1;
+  assign estimate_q_level4_sum = estimate_q_level3_sum ^ estimate_q_level3_carry ^ estimate_q_level2_carry;
+  assign estimate_q_level4_carry = majority(estimate_q_level3_sum, estimate_q_level3_carry, estimate_q_level2_carry) << 1;
+
+  // Accumulate in carry-save form, 18 + k
+  always_ff @(posedge pass_clk) begin
+    if (accumulate_valid) begin
+      partial_i_sum <= estimate_i_level4_sum;
+      partial_i_carry <= estimate_i_level4_carry;
+      partial_q_sum <= estimate_q_level4_sum;
+      partial_q_carry <= estimate_q_level4_carry;
+    end
+  end
+
+endmodule
