@@ -251,7 +251,9 @@ module basis_unit #(
   always_ff @(posedge tap_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       if (rst || (!tap_shift && taps_clear)) begin
-        taps[group] <= '{default: '0};
+        for (int tap = 0; tap < TAPS; tap++) begin
+          taps[group][tap] <= '0;
+        end
       end else if (tap_shift) begin
         taps[group][0] <= fresh[group];
         for (int tap = 1; tap < TAPS; tap++) begin
@@ -315,7 +317,9 @@ module basis_unit #(
   always_ff @(posedge work_clk) begin
     if (rst || (cycle == 6'd10 && taps_clear)) begin
       energy <= '0;
-      energy_line <= '{default: '0};
+      for (int tap = 0; tap < TAPS; tap++) begin
+        energy_line[tap] <= '0;
+      end
     end else if (cycle == 6'd15) begin
       energy <= energy + 24'(energy_new) - 24'(energy_line[TAPS - 1]);
       energy_line[0] <= energy_new;
