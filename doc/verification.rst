@@ -209,3 +209,36 @@ the NLMS update in real units, and a run with ``LANES`` of 3. It runs every
 committed case through the model and compares the result with
 ``expected.hex``, and it corrupts one expected sample to show that the
 comparison reports exactly that cycle.
+
+Results
+-------
+
+The runs below were made with Verilator 5.046 on the RTL of commit
+``938fcf6``, built from the files that ``design.json`` lists, the three
+macro models and ``tb/kit_cells.sv``. Every run passed, once with all
+registers starting at zero and once from random initial values
+(``+verilator+rand+reset+2``).
+
+=============  ========  ========  ===========  ==========
+Run            Compared  Timed     clk_div4     CPU time
+                         only      cycles
+=============  ========  ========  ===========  ==========
+workload       1100      0         17634        0.28 s
+hops           717       0         11503        0.11 s
+config         270       0         4399         0.07 s
+reset          366       0         5931         0.08 s
+resets         421       0         7105         0.11 s
+divsync        101       20        2017         0.03 s
+delay          296       0         4767         0.07 s
+nco            302       0         4863         0.07 s
+fullscale      701       0         11247        0.16 s
+=============  ========  ========  ===========  ==========
+
+The workload measures 64 core cycles per cleaned sample and a latency of
+2 ``clk_div4`` cycles, against goals of at most 64 and 4. In the divsync
+run, 19 of the 20 samples after the phase move in traffic differ in value
+from the model, which counts slots in ``clk_div4`` cycles. Their timing is
+right.
+
+These runs were not made through ``signoff``, and gate-level runs,
+coverage and mutants have not been run yet.
