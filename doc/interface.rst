@@ -108,7 +108,8 @@ Code   Field             Data bits    Reset  Meaning
 
 Data bits above a field's width are ignored. A hop channel of 80 or more is
 ignored. The words between two samples form a packet, and the packet takes
-effect in the slot of the next sample, all fields at once. Within a packet
+effect in the next slot, whether or not a sample arrives in it, all fields at
+once. Within a packet
 the last word of each field wins.
 
 ============================  ==============================================

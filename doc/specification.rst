@@ -84,7 +84,10 @@ four-state simulation. Outside reset, ``count`` steps only when its next
 value equals the next value of ``phase``, and holds otherwise. A pulse with
 the phase already in step changes nothing. A pulse with another phase holds
 ``count`` for 1 to 3 cycles, which only lengthens a divided cycle, so a late
-or repeated pulse can never produce a short clock pulse.
+or repeated pulse can never produce a short clock pulse. Such a pulse
+outside reset also stretches a slot beyond 64 core cycles, so the cleaned
+values are defined again only after the next reset. The top must keep
+``div_sync`` in one phase while the block runs.
 
 The divider is not reset by ``rst_n``. The divided clocks keep running
 while the domains' reset synchronizers clear, and the divider phase is the
@@ -359,6 +362,12 @@ The normalized step for sample n is
 
 where mu is the 8-bit step size in force in slot n - 1. An iterative divider
 computes it during slot n - 1, once E(n) is known.
+
+The cap of 65535 binds whenever E(n) is below 256 mu. A reference at -5
+dBFS gives an energy of about 7,000, so the cap takes over above mu = 27,
+and at -12 dBFS the effective step is near mu = 4, which adapts slowly.
+Choose mu for the reference level that you expect. A wider step would need
+wider products in every lane.
 
 MAC lanes and estimate
 ----------------------
