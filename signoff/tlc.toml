@@ -47,3 +47,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass rst_n straight through, and rst_n is held during shift"
+
+# Divider timing in zero-delay simulation
+[[mutants.keep]]
+module = "clock_divider"
+reason = "its count updates with a blocking assignment so that the divided clocks rise before any root register takes its new value, as in silicon; read without that, the divided domains capture the root's next value"
