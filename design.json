@@ -11,6 +11,8 @@
     "rtl/ref_cic.sv",
     "rtl/ref_halfband.sv",
     "rtl/ref_frontend.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/ram_delay.sv",
     "rtl/ram_active.sv",
     "rtl/ram_store.sv",
@@ -24,13 +26,27 @@
     "rtl/tlc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tlc_tb",
-    "files": ["tb/tlc_tb.sv"],
+    "files": [
+      "tb/tlc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=hops",
@@ -46,12 +62,32 @@
   "spec": "doc/specification.rst",
   "model": "model/tlc_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "rtl/models/fakeram_256x128.sv"},
-    {"name": "fakeregfile_32x46", "model": "rtl/models/fakeregfile_32x46.sv"},
-    {"name": "fakeregfile_64x64", "model": "rtl/models/fakeregfile_64x64.sv"}
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeregfile_32x46",
+      "model": "rtl/models/fakeregfile_32x46.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "rtl/models/fakeregfile_64x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/tlc/config.mk", "sdc": ["constraints/tlc_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tlc/config.mk",
+    "sdc": [
+      "constraints/tlc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -35,19 +35,15 @@ module basis_unit #(
 
   logic signed [15:0]        x_i [2];
   logic signed [15:0]        x_q [2];
-  logic signed [15:0]        square_i [2];
-  logic signed [15:0]        square_q [2];
-  logic signed [23:0]        square_i_high [2];
-  logic signed [23:0]        square_i_low [2];
-  logic signed [23:0]        square_q_high [2];
-  logic signed [23:0]        square_q_low [2];
-  logic [32:0]               square_terms [2][4];
-  logic [32:0]               square_level1_sum [2];
-  logic [32:0]               square_level1_majority [2];
-  logic [32:0]               square_level1_carry [2];
-  logic [32:0]               square_level2_sum [2];
-  logic [32:0]               square_level2_majority [2];
-  logic [32:0]               square_level2_carry [2];
+  logic [15:0]               square_i [2];
+  logic [15:0]               square_q [2];
+  logic [32:0]               square_i_sum [2];
+  logic [32:0]               square_i_carry [2];
+  logic [32:0]               square_q_sum [2];
+  logic [32:0]               square_q_carry [2];
+  logic [3:0][32:0]          square_products [2];
+  logic [32:0]               square_level_sum [2];
+  logic [32:0]               square_level_carry [2];
   logic [15:0]               square_low [2];
   logic                      square_carry_in [2];
   logic [17:0]               square_high_sum [2];
@@ -57,12 +53,14 @@ module basis_unit #(
   logic [15:0]               power [2];
 
   logic                      scale_second;
-  logic signed [15:0]        scale_i [2];
-  logic signed [15:0]        scale_q [2];
-  logic signed [23:0]        scale_i_high [2];
-  logic signed [23:0]        scale_i_low [2];
-  logic signed [23:0]        scale_q_high [2];
-  logic signed [23:0]        scale_q_low [2];
+  logic [15:0]               scale_i [2];
+  logic [15:0]               scale_q [2];
+  logic [31:0]               scale_i_sum [2];
+  logic [31:0]               scale_i_carry [2];
+  logic [31:0]               scale_q_sum [2];
+  logic [31:0]               scale_q_carry [2];
+  logic [31:0]               scale_i_vectors [2][2];
+  logic [31:0]               scale_q_vectors [2][2];
   logic [31:0]               scaled_i [2];
   logic [31:0]               scaled_q [2];
   logic [31:0]               third [2];
@@ -76,8 +74,10 @@ module basis_unit #(
   logic [31:0]               old_choice [LANES][PASSES];
   logic [31:0]               new_choice [LANES][PASSES];
 
+  logic [17:0]               energy_pair;
   logic [18:0]               energy_sum;
   logic [18:0]               energy_new;
+  logic signed [19:0]        energy_difference;
   logic [18:0]               energy_line [TAPS];
   logic [23:0]               energy;
 
@@ -90,21 +90,24 @@ module basis_unit #(
 
   logic signed [13:0]        error_core_i;
   logic signed [13:0]        error_core_q;
-  logic signed [21:0]        error_i_high;
-  logic signed [21:0]        error_i_low;
-  logic signed [21:0]        error_q_high;
-  logic signed [21:0]        error_q_low;
+  logic [29:0]               error_i_wide;
+  logic [29:0]               error_q_wide;
+  logic [29:0]               error_i_sum;
+  logic [29:0]               error_i_carry;
+  logic [29:0]               error_q_sum;
+  logic [29:0]               error_q_carry;
+  logic [29:0]               error_vectors [4];
   logic [29:0]               scaled_error_i_full;
   logic [29:0]               scaled_error_q_full;
 
-  // Open the work clock for edges 3 to 39
+  // Open the work clock for edges 3 to 40
   // A compare rather than a start cycle, so that the work clock also runs in
   // the first slot, whose cycle count starts at 5.
   always_ff @(posedge clk) begin
     if (rst) begin
       work_enable <= 1'b0;
     end else begin
-      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd37;
+      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd38;
     end
   end
 
@@ -157,31 +160,48 @@ module basis_unit #(
       end
     end
 
-    // Form the square partial products
+    // Square i and q in carry-save form at 4, 10 and 12
+    carry_save_multiplier #(
+      .WIDTH(33)
+    ) u_square_i (
+      .multiplicand(33'($signed(square_i[chain]))),
+      .multiplier(square_i[chain]),
+      .addend('0),
+      .sum(square_i_sum[chain]),
+      .carry(square_i_carry[chain])
+    );
+
+    carry_save_multiplier #(
+      .WIDTH(33)
+    ) u_square_q (
+      .multiplicand(33'($signed(square_q[chain]))),
+      .multiplier(square_q[chain]),
+      .addend('0),
+      .sum(square_q_sum[chain]),
+      .carry(square_q_carry[chain])
+    );
+
     always_ff @(posedge work_clk) begin
-      square_i_high[chain] <= square_i[chain] * $signed(square_i[chain][15:8]);
-      square_i_low[chain] <= square_i[chain] * $signed({1'b0, square_i[chain][7:0]});
-      square_q_high[chain] <= square_q[chain] * $signed(square_q[chain][15:8]);
-      square_q_low[chain] <= square_q[chain] * $signed({1'b0, square_q[chain][7:0]});
+      square_products[chain] <= {square_q_carry[chain], square_q_sum[chain], square_i_carry[chain], square_i_sum[chain]};
     end
 
-    // Compress i*i + q*q to two terms and add the low 15 bits
-    assign square_terms[chain][0] = 33'(square_i_high[chain]) << 8;
-    assign square_terms[chain][1] = 33'(square_q_high[chain]) << 8;
-    assign square_terms[chain][2] = 33'(square_i_low[chain]);
-    assign square_terms[chain][3] = 33'(square_q_low[chain]);
-    assign square_level1_sum[chain] = square_terms[chain][0] ^ square_terms[chain][1] ^ square_terms[chain][2];
-    assign square_level1_majority[chain] = (square_terms[chain][0] & square_terms[chain][1]) | (square_terms[chain][0] & square_terms[chain][2]) | (square_terms[chain][1] & square_terms[chain][2]);
-    assign square_level1_carry[chain] = {square_level1_majority[chain][31:0], 1'b0};
-    assign square_level2_sum[chain] = square_level1_sum[chain] ^ square_level1_carry[chain] ^ square_terms[chain][3];
-    assign square_level2_majority[chain] = (square_level1_sum[chain] & square_level1_carry[chain]) | (square_level1_sum[chain] & square_terms[chain][3]) | (square_level1_carry[chain] & square_terms[chain][3]);
-    assign square_level2_carry[chain] = {square_level2_majority[chain][31:0], 1'b0};
-    assign square_low[chain] = {1'b0, square_level2_sum[chain][14:0]} + {1'b0, square_level2_carry[chain][14:0]};
+    // Sum i*i + q*q and add the low 15 bits
+    carry_save_tree #(
+      .WIDTH(33),
+      .COUNT(4)
+    ) u_square_tree (
+      .terms(square_products[chain]),
+      .ones('0),
+      .sum(square_level_sum[chain]),
+      .carry(square_level_carry[chain])
+    );
+
+    assign square_low[chain] = {1'b0, square_level_sum[chain][14:0]} + {1'b0, square_level_carry[chain][14:0]};
 
     always_ff @(posedge work_clk) begin
       square_carry_in[chain] <= square_low[chain][15];
-      square_high_sum[chain] <= square_level2_sum[chain][32:15];
-      square_high_carry[chain] <= square_level2_carry[chain][32:15];
+      square_high_sum[chain] <= square_level_sum[chain][32:15];
+      square_high_carry[chain] <= square_level_carry[chain][32:15];
     end
 
     // Add the high bits, (i*i + q*q) >> 15
@@ -200,18 +220,40 @@ module basis_unit #(
     assign scale_i[chain] = scale_second ? third[chain][15:0] : x_i[chain];
     assign scale_q[chain] = scale_second ? third[chain][31:16] : x_q[chain];
 
+    carry_save_multiplier #(
+      .WIDTH(32),
+      .SIGNED(1'b0)
+    ) u_scale_i (
+      .multiplicand(32'($signed(scale_i[chain]))),
+      .multiplier(power[chain]),
+      .addend('0),
+      .sum(scale_i_sum[chain]),
+      .carry(scale_i_carry[chain])
+    );
+
+    carry_save_multiplier #(
+      .WIDTH(32),
+      .SIGNED(1'b0)
+    ) u_scale_q (
+      .multiplicand(32'($signed(scale_q[chain]))),
+      .multiplier(power[chain]),
+      .addend('0),
+      .sum(scale_q_sum[chain]),
+      .carry(scale_q_carry[chain])
+    );
+
     always_ff @(posedge work_clk) begin
-      scale_i_high[chain] <= scale_i[chain] * $signed({1'b0, power[chain][15:8]});
-      scale_i_low[chain] <= scale_i[chain] * $signed({1'b0, power[chain][7:0]});
-      scale_q_high[chain] <= scale_q[chain] * $signed({1'b0, power[chain][15:8]});
-      scale_q_low[chain] <= scale_q[chain] * $signed({1'b0, power[chain][7:0]});
+      scale_i_vectors[chain][0] <= scale_i_sum[chain];
+      scale_i_vectors[chain][1] <= scale_i_carry[chain];
+      scale_q_vectors[chain][0] <= scale_q_sum[chain];
+      scale_q_vectors[chain][1] <= scale_q_carry[chain];
     end
 
-    // Shift the product right by 15
+    // Add and shift the product right by 15
     // With p at most 2^15 the shifted product always fits in 16 bits, so the
     // saturation of t3 and t5 never acts and is left out.
-    assign scaled_i[chain] = (32'(scale_i_high[chain]) << 8) + 32'(scale_i_low[chain]);
-    assign scaled_q[chain] = (32'(scale_q_high[chain]) << 8) + 32'(scale_q_low[chain]);
+    assign scaled_i[chain] = scale_i_vectors[chain][0] + scale_i_vectors[chain][1];
+    assign scaled_q[chain] = scale_q_vectors[chain][0] + scale_q_vectors[chain][1];
 
     // Hold t3 from 8 and t5 from 10
     always_ff @(posedge work_clk) begin
@@ -278,7 +320,7 @@ module basis_unit #(
     end
   end
 
-  // Step the regressor indices, u(n) from 12 and u(n + 1) from 16
+  // Step the regressor indices, u(n) from 12 and u(n + 1) from 17
   always_ff @(posedge work_clk) begin
     if (rst || cycle == 6'd10) begin
       old_index <= '0;
@@ -288,7 +330,7 @@ module basis_unit #(
   end
 
   always_ff @(posedge work_clk) begin
-    if (rst || cycle == 6'd14) begin
+    if (rst || cycle == 6'd15) begin
       new_index <= '0;
     end else if (new_index != 5'(PASSES - 1)) begin
       new_index <= new_index + 5'd1;
@@ -302,17 +344,28 @@ module basis_unit #(
     end
   end
 
-  // Add the energy of the six new terms at 7, 13 and 15
+  // Pair the energies of both chains, x from 7, t3 from 13 and t5 from 15
   always_ff @(posedge work_clk) begin
-    if (cycle == 6'd6) begin
-      energy_sum <= 19'(square_sum[0]) + 19'(square_sum[1]);
-    end else if (cycle == 6'd12 || cycle == 6'd14) begin
-      energy_sum <= energy_sum + 19'(square_sum[0]) + 19'(square_sum[1]);
+    energy_pair <= 18'(square_sum[0]) + 18'(square_sum[1]);
+  end
+
+  // Add the energy of the six new terms at 8, 14 and 16
+  always_ff @(posedge work_clk) begin
+    if (cycle == 6'd7) begin
+      energy_sum <= 19'(energy_pair);
+    end else if (cycle == 6'd13 || cycle == 6'd15) begin
+      energy_sum <= energy_sum + 19'(energy_pair);
     end
   end
 
-  // Slide the energy window at 16, E(n + 1) over T samples
+  // Slide the energy window over T samples, difference at 17 and E(n + 1) at 18
   assign energy_new = taps_valid ? energy_sum : '0;
+
+  always_ff @(posedge work_clk) begin
+    if (cycle == 6'd16) begin
+      energy_difference <= $signed({1'b0, energy_new}) - $signed({1'b0, energy_line[TAPS - 1]});
+    end
+  end
 
   always_ff @(posedge work_clk) begin
     if (rst || (cycle == 6'd10 && taps_clear)) begin
@@ -320,8 +373,8 @@ module basis_unit #(
       for (int tap = 0; tap < TAPS; tap++) begin
         energy_line[tap] <= '0;
       end
-    end else if (cycle == 6'd15) begin
-      energy <= energy + 24'(energy_new) - 24'(energy_line[TAPS - 1]);
+    end else if (cycle == 6'd17) begin
+      energy <= energy + 24'(energy_difference);
       energy_line[0] <= energy_new;
       for (int tap = 1; tap < TAPS; tap++) begin
         energy_line[tap] <= energy_line[tap - 1];
@@ -329,16 +382,16 @@ module basis_unit #(
     end
   end
 
-  // Divide mu * 2^24 by E + 64, one quotient bit per cycle from 18 to 33
+  // Divide mu * 2^24 by E + 64, one quotient bit per cycle from 20 to 35
   // The quotient exceeds 16 bits exactly when mu * 2^8 >= E + 64, which is
-  // checked at 18 instead of running the extra steps.
+  // checked at 20 instead of running the extra steps.
   assign remainder_shifted = {remainder[23:0], 1'b0};
 
   always_ff @(posedge work_clk) begin
-    if (cycle == 6'd16) begin
+    if (cycle == 6'd18) begin
       divisor <= energy + 24'd64;
       remainder <= {9'd0, step_size, 8'd0};
-    end else if (cycle >= 6'd17 && cycle <= 6'd32) begin
+    end else if (cycle >= 6'd19 && cycle <= 6'd34) begin
       if (remainder_shifted >= {1'b0, divisor}) begin
         remainder <= remainder_shifted - {1'b0, divisor};
         quotient <= {quotient[14:0], 1'b1};
@@ -352,16 +405,16 @@ module basis_unit #(
   always_ff @(posedge work_clk) begin
     if (rst) begin
       step_overflow <= 1'b0;
-    end else if (cycle == 6'd17) begin
+    end else if (cycle == 6'd19) begin
       step_overflow <= remainder >= {1'b0, divisor};
     end
   end
 
-  // Hold nstep(n + 1) from 34
+  // Hold nstep(n + 1) from 36
   always_ff @(posedge work_clk) begin
     if (rst) begin
       normalized_step <= '0;
-    end else if (cycle == 6'd33) begin
+    end else if (cycle == 6'd35) begin
       normalized_step <= step_overflow ? 16'hffff : quotient;
     end
   end
@@ -377,17 +430,42 @@ module basis_unit #(
     end
   end
 
-  // Form g(n) = e(n) nstep(n) >>> 10, partial products at 10
+  // Form g(n) = e(n) nstep(n) >>> 10, carry-save products at 10
+  assign error_i_wide = 30'($signed(error_core_i));
+  assign error_q_wide = 30'($signed(error_core_q));
+
+  carry_save_multiplier #(
+    .WIDTH(30),
+    .SIGNED(1'b0)
+  ) u_error_i (
+    .multiplicand(error_i_wide),
+    .multiplier(normalized_step),
+    .addend('0),
+    .sum(error_i_sum),
+    .carry(error_i_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(30),
+    .SIGNED(1'b0)
+  ) u_error_q (
+    .multiplicand(error_q_wide),
+    .multiplier(normalized_step),
+    .addend('0),
+    .sum(error_q_sum),
+    .carry(error_q_carry)
+  );
+
   always_ff @(posedge work_clk) begin
-    error_i_high <= error_core_i * $signed({1'b0, normalized_step[15:8]});
-    error_i_low <= error_core_i * $signed({1'b0, normalized_step[7:0]});
-    error_q_high <= error_core_q * $signed({1'b0, normalized_step[15:8]});
-    error_q_low <= error_core_q * $signed({1'b0, normalized_step[7:0]});
+    error_vectors[0] <= error_i_sum;
+    error_vectors[1] <= error_i_carry;
+    error_vectors[2] <= error_q_sum;
+    error_vectors[3] <= error_q_carry;
   end
 
   // Add and hold g(n) from 11
-  assign scaled_error_i_full = (30'(error_i_high) << 8) + 30'(error_i_low);
-  assign scaled_error_q_full = (30'(error_q_high) << 8) + 30'(error_q_low);
+  assign scaled_error_i_full = error_vectors[0] + error_vectors[1];
+  assign scaled_error_q_full = error_vectors[2] + error_vectors[3];
 
   always_ff @(posedge work_clk) begin
     if (rst) begin

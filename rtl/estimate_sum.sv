@@ -77,7 +77,7 @@ module estimate_sum #(
     end
   end
 
-  // Sum the lanes at 47, after the last accumulation at 41
+  // Sum the lanes at 47, after the last accumulation at 42
   always_ff @(posedge clk) begin
     if (running && cycle == 6'd46) begin
       i_total_sum <= i_sum[TERMS - 1];

@@ -66,7 +66,7 @@ module hop_control (
     end
   end
 
-  // Open the lane pipelines for edges 11 to 41
+  // Open the lane pipelines for edges 11 to 42
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_start <= 1'b0;
@@ -75,7 +75,7 @@ module hop_control (
       pass_start <= running && cycle == 6'd9;
       if (running && cycle == 6'd9) begin
         pass_enable <= 1'b1;
-      end else if (cycle == 6'd40) begin
+      end else if (cycle == 6'd41) begin
         pass_enable <= 1'b0;
       end
     end

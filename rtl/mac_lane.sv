@@ -29,41 +29,32 @@ module mac_lane (
 
   logic               read_enable;
   logic [4:0]         read_address;
-  logic [4:1]         stage_valid;
-  logic [4:0]         stage_index [1:4];
+  logic [5:1]         stage_valid;
+  logic [4:0]         stage_index [1:5];
 
   logic [45:0]        active_read_data;
   logic [45:0]        coefficient_read;
   logic [45:0]        coefficient_delayed;
   logic [45:0]        coefficient_aligned;
 
-  logic signed [19:0] gi;
-  logic signed [19:0] gq;
-  logic signed [15:0] old_i;
-  logic signed [15:0] old_q;
-  logic signed [27:0] gi_ui_high;
-  logic signed [27:0] gi_ui_low;
-  logic signed [27:0] gq_uq_high;
-  logic signed [27:0] gq_uq_low;
-  logic signed [27:0] gq_ui_high;
-  logic signed [27:0] gq_ui_low;
-  logic signed [27:0] gi_uq_high;
-  logic signed [27:0] gi_uq_low;
-
-  logic [36:0]        update_i_terms [4];
-  logic [36:0]        update_q_terms [4];
-  logic [36:0]        update_i_level1_sum;
-  logic [36:0]        update_i_level1_majority;
-  logic [36:0]        update_i_level1_carry;
-  logic [36:0]        update_i_level2_sum;
-  logic [36:0]        update_i_level2_majority;
-  logic [36:0]        update_i_level2_carry;
-  logic [36:0]        update_q_level1_sum;
-  logic [36:0]        update_q_level1_majority;
-  logic [36:0]        update_q_level1_carry;
-  logic [36:0]        update_q_level2_sum;
-  logic [36:0]        update_q_level2_majority;
-  logic [36:0]        update_q_level2_carry;
+  logic [36:0]        gi_wide;
+  logic [36:0]        gq_wide;
+  logic [15:0]        old_i;
+  logic [15:0]        old_q;
+  logic [36:0]        gi_ui_sum;
+  logic [36:0]        gi_ui_carry;
+  logic [36:0]        gq_uq_sum;
+  logic [36:0]        gq_uq_carry;
+  logic [36:0]        gq_ui_sum;
+  logic [36:0]        gq_ui_carry;
+  logic [36:0]        gi_uq_negated_sum;
+  logic [36:0]        gi_uq_negated_carry;
+  logic [3:0][36:0]   update_i_products;
+  logic [3:0][36:0]   update_q_products;
+  logic [36:0]        update_i_level_sum;
+  logic [36:0]        update_i_level_carry;
+  logic [36:0]        update_q_level_sum;
+  logic [36:0]        update_q_level_carry;
   logic [18:0]        update_i_low;
   logic [18:0]        update_q_low;
   logic [2:0]         update_i_kept;
@@ -86,6 +77,7 @@ module mac_lane (
   logic [45:0]        updated_coefficient;
   logic [45:0]        updated_previous;
   logic [45:0]        new_coefficient;
+  logic [45:0]        new_aligned;
   logic [45:0]        use_coefficient;
   logic               write_enable;
   logic [4:0]         write_address;
@@ -103,44 +95,28 @@ module mac_lane (
   logic [127:0]       store_odd_read_data;
   logic [127:0]       store_pair;
 
-  logic signed [22:0] ci;
-  logic signed [22:0] cq;
-  logic signed [15:0] new_i;
-  logic signed [15:0] new_q;
-  logic signed [30:0] ci_ui_high;
-  logic signed [30:0] ci_ui_low;
-  logic signed [30:0] cq_uq_high;
-  logic signed [30:0] cq_uq_low;
-  logic signed [30:0] ci_uq_high;
-  logic signed [30:0] ci_uq_low;
-  logic signed [30:0] cq_ui_high;
-  logic signed [30:0] cq_ui_low;
+  logic [45:0]        ci_wide;
+  logic [45:0]        cq_wide;
+  logic [15:0]        new_i;
+  logic [15:0]        new_q;
+  logic [45:0]        ci_ui_sum;
+  logic [45:0]        ci_ui_carry;
+  logic [45:0]        cq_uq_negated_sum;
+  logic [45:0]        cq_uq_negated_carry;
+  logic [45:0]        ci_uq_sum;
+  logic [45:0]        ci_uq_carry;
+  logic [45:0]        cq_ui_sum;
+  logic [45:0]        cq_ui_carry;
   logic               accumulate_valid;
   logic               accumulate_first;
-
-  logic [45:0]        estimate_i_terms [6];
-  logic [45:0]        estimate_q_terms [6];
-  logic [45:0]        estimate_i_level1_sum;
-  logic [45:0]        estimate_i_level1_carry;
-  logic [45:0]        estimate_i_level2_sum;
-  logic [45:0]        estimate_i_level2_carry;
-  logic [45:0]        estimate_i_level3_sum;
-  logic [45:0]        estimate_i_level3_carry;
-  logic [45:0]        estimate_i_level4_sum;
-  logic [45:0]        estimate_i_level4_carry;
-  logic [45:0]        estimate_q_level1_sum;
-  logic [45:0]        estimate_q_level1_carry;
-  logic [45:0]        estimate_q_level2_sum;
-  logic [45:0]        estimate_q_level2_carry;
-  logic [45:0]        estimate_q_level3_sum;
-  logic [45:0]        estimate_q_level3_carry;
-  logic [45:0]        estimate_q_level4_sum;
-  logic [45:0]        estimate_q_level4_carry;
-
-  // Form the full-adder carry of three vectors
-  function automatic logic [45:0] majority(input logic [45:0] a, input logic [45:0] b, input logic [45:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
+  logic [3:0][45:0]   estimate_i_products;
+  logic [3:0][45:0]   estimate_q_products;
+  logic [5:0][45:0]   estimate_i_terms;
+  logic [5:0][45:0]   estimate_q_terms;
+  logic [45:0]        estimate_i_sum;
+  logic [45:0]        estimate_i_carry;
+  logic [45:0]        estimate_q_sum;
+  logic [45:0]        estimate_q_carry;
 
   // Limit to 23 bits
   function automatic logic [22:0] saturate_23(input logic signed [23:0] value);
@@ -150,7 +126,7 @@ module mac_lane (
     return value[22:0];
   endfunction
 
-  // Gate the pass pipeline, edges 11 to 41
+  // Gate the pass pipeline, edges 11 to 42
   assign gate_enable = pass_enable | rst;
 
   clock_gate u_gate (
@@ -179,7 +155,7 @@ module mac_lane (
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], read_enable};
+      stage_valid <= {stage_valid[4:1], read_enable};
     end
   end
 
@@ -188,9 +164,10 @@ module mac_lane (
     stage_index[2] <= stage_index[1];
     stage_index[3] <= stage_index[2];
     stage_index[4] <= stage_index[3];
+    stage_index[5] <= stage_index[4];
   end
 
-  // Read coefficient k at 12 + k and write it at 17 + k
+  // Read coefficient k at 12 + k and write it at 18 + k
   ram_active u_active (
     .clk(clk),
     .read_enable(read_enable),
@@ -208,63 +185,92 @@ module mac_lane (
     coefficient_aligned <= coefficient_delayed;
   end
 
-  // Split the previous regressor into bytes
-  assign gi = scaled_error_i;
-  assign gq = scaled_error_q;
+  // Widen g and take u(n)
+  assign gi_wide = 37'($signed(scaled_error_i));
+  assign gq_wide = 37'($signed(scaled_error_q));
   assign old_i = regressor_old[15:0];
   assign old_q = regressor_old[31:16];
 
-  // Form the update partial products, 13 + k
+  // Multiply g by conj(u(n)) in carry-save form, 13 + k
+  // The subtracted product gi uq is formed as gi (~uq) + gi.
+  carry_save_multiplier #(
+    .WIDTH(37)
+  ) u_gi_ui (
+    .multiplicand(gi_wide),
+    .multiplier(old_i),
+    .addend('0),
+    .sum(gi_ui_sum),
+    .carry(gi_ui_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(37)
+  ) u_gq_uq (
+    .multiplicand(gq_wide),
+    .multiplier(old_q),
+    .addend('0),
+    .sum(gq_uq_sum),
+    .carry(gq_uq_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(37)
+  ) u_gq_ui (
+    .multiplicand(gq_wide),
+    .multiplier(old_i),
+    .addend('0),
+    .sum(gq_ui_sum),
+    .carry(gq_ui_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(37)
+  ) u_gi_uq (
+    .multiplicand(gi_wide),
+    .multiplier(~old_q),
+    .addend(gi_wide),
+    .sum(gi_uq_negated_sum),
+    .carry(gi_uq_negated_carry)
+  );
+
   always_ff @(posedge pass_clk) begin
-    gi_ui_high <= gi * $signed(old_i[15:8]);
-    gi_ui_low <= gi * $signed({1'b0, old_i[7:0]});
-    gq_uq_high <= gq * $signed(old_q[15:8]);
-    gq_uq_low <= gq * $signed({1'b0, old_q[7:0]});
-    gq_ui_high <= gq * $signed(old_i[15:8]);
-    gq_ui_low <= gq * $signed({1'b0, old_i[7:0]});
-    gi_uq_high <= gi * $signed(old_q[15:8]);
-    gi_uq_low <= gi * $signed({1'b0, old_q[7:0]});
+    update_i_products <= {gq_uq_carry, gq_uq_sum, gi_ui_carry, gi_ui_sum};
+    update_q_products <= {gi_uq_negated_carry, gi_uq_negated_sum, gq_ui_carry, gq_ui_sum};
   end
 
-  // Align the update terms, di = gi ui + gq uq and dq = gq ui - gi uq
-  // The subtracted terms are inverted here, and the ones that complete their
-  // negation enter as the free low carry bits below.
-  assign update_i_terms[0] = 37'(gi_ui_high) << 8;
-  assign update_i_terms[1] = 37'(gq_uq_high) << 8;
-  assign update_i_terms[2] = 37'(gi_ui_low);
-  assign update_i_terms[3] = 37'(gq_uq_low);
-  assign update_q_terms[0] = 37'(gq_ui_high) << 8;
-  assign update_q_terms[1] = ~(37'(gi_uq_high) << 8);
-  assign update_q_terms[2] = 37'(gq_ui_low);
-  assign update_q_terms[3] = ~37'(gi_uq_low);
+  // Sum di = gi ui + gq uq and dq = gq ui - gi uq, and add the low 18 bits, 14 + k
+  carry_save_tree #(
+    .WIDTH(37),
+    .COUNT(4)
+  ) u_update_i (
+    .terms(update_i_products),
+    .ones('0),
+    .sum(update_i_level_sum),
+    .carry(update_i_level_carry)
+  );
 
-  // Compress four terms to two
-  assign update_i_level1_sum = update_i_terms[0] ^ update_i_terms[1] ^ update_i_terms[2];
-  assign update_i_level1_majority = (update_i_terms[0] & update_i_terms[1]) | (update_i_terms[0] & update_i_terms[2]) | (update_i_terms[1] & update_i_terms[2]);
-  assign update_i_level1_carry = {update_i_level1_majority[35:0], 1'b0};
-  assign update_i_level2_sum = update_i_level1_sum ^ update_i_level1_carry ^ update_i_terms[3];
-  assign update_i_level2_majority = (update_i_level1_sum & update_i_level1_carry) | (update_i_level1_sum & update_i_terms[3]) | (update_i_level1_carry & update_i_terms[3]);
-  assign update_i_level2_carry = {update_i_level2_majority[35:0], 1'b0};
-  assign update_q_level1_sum = update_q_terms[0] ^ update_q_terms[1] ^ update_q_terms[2];
-  assign update_q_level1_majority = (update_q_terms[0] & update_q_terms[1]) | (update_q_terms[0] & update_q_terms[2]) | (update_q_terms[1] & update_q_terms[2]);
-  assign update_q_level1_carry = {update_q_level1_majority[35:0], 1'b1};
-  assign update_q_level2_sum = update_q_level1_sum ^ update_q_level1_carry ^ update_q_terms[3];
-  assign update_q_level2_majority = (update_q_level1_sum & update_q_level1_carry) | (update_q_level1_sum & update_q_terms[3]) | (update_q_level1_carry & update_q_terms[3]);
-  assign update_q_level2_carry = {update_q_level2_majority[35:0], 1'b1};
+  carry_save_tree #(
+    .WIDTH(37),
+    .COUNT(4)
+  ) u_update_q (
+    .terms(update_q_products),
+    .ones('0),
+    .sum(update_q_level_sum),
+    .carry(update_q_level_carry)
+  );
 
-  // Add the low 18 bits, 14 + k
-  assign update_i_low = {1'b0, update_i_level2_sum[17:0]} + {1'b0, update_i_level2_carry[17:0]};
-  assign update_q_low = {1'b0, update_q_level2_sum[17:0]} + {1'b0, update_q_level2_carry[17:0]};
+  assign update_i_low = {1'b0, update_i_level_sum[17:0]} + {1'b0, update_i_level_carry[17:0]};
+  assign update_q_low = {1'b0, update_q_level_sum[17:0]} + {1'b0, update_q_level_carry[17:0]};
 
   always_ff @(posedge pass_clk) begin
     update_i_kept <= update_i_low[17:15];
     update_q_kept <= update_q_low[17:15];
     update_i_carry_in <= update_i_low[18];
     update_q_carry_in <= update_q_low[18];
-    update_i_high_sum <= update_i_level2_sum[36:18];
-    update_i_high_carry <= update_i_level2_carry[36:18];
-    update_q_high_sum <= update_q_level2_sum[36:18];
-    update_q_high_carry <= update_q_level2_carry[36:18];
+    update_i_high_sum <= update_i_level_sum[36:18];
+    update_i_high_carry <= update_i_level_carry[36:18];
+    update_q_high_sum <= update_q_level_sum[36:18];
+    update_q_high_carry <= update_q_level_carry[36:18];
   end
 
   // Add the high bits and shift right by 15, 15 + k
@@ -276,7 +282,7 @@ module mac_lane (
     update_q <= {update_q_high[17:0], update_q_kept};
   end
 
-  // Update the coefficient and pick the set for the estimate, 16 + k
+  // Update the coefficient, 16 + k
   assign updated_i_wide = $signed(coefficient_aligned[22:0]) + update_i;
   assign updated_q_wide = $signed(coefficient_aligned[45:23]) + update_q;
   assign updated_i = saturate_23(updated_i_wide);
@@ -285,24 +291,29 @@ module mac_lane (
   always_ff @(posedge pass_clk) begin
     updated_coefficient <= {updated_q, updated_i};
     updated_previous <= updated_coefficient;
+    new_aligned <= new_coefficient;
+  end
+
+  // Pick the set for the estimate, 17 + k
+  always_ff @(posedge pass_clk) begin
     if (swap) begin
-      use_coefficient <= new_coefficient;
+      use_coefficient <= new_aligned;
     end else begin
-      use_coefficient <= {updated_q, updated_i};
+      use_coefficient <= updated_coefficient;
     end
   end
 
-  // Write back at 17 + k
+  // Write back at 18 + k
   always_ff @(posedge pass_clk) begin
     if (rst) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= stage_valid[4];
+      write_enable <= stage_valid[5];
     end
   end
 
   always_ff @(posedge pass_clk) begin
-    write_address <= stage_index[4];
+    write_address <= stage_index[5];
   end
 
   // Copy the store control one cycle after the hop controller
@@ -370,22 +381,57 @@ module mac_lane (
     end
   end
 
-  // Split the new regressor into bytes
-  assign ci = use_coefficient[22:0];
-  assign cq = use_coefficient[45:23];
+  // Widen c and take u(n + 1)
+  assign ci_wide = 46'($signed(use_coefficient[22:0]));
+  assign cq_wide = 46'($signed(use_coefficient[45:23]));
   assign new_i = regressor_new[15:0];
   assign new_q = regressor_new[31:16];
 
-  // Form the estimate partial products, 17 + k
+  // Multiply c by u(n + 1) in carry-save form, 18 + k
+  // The subtracted product cq uq is formed as cq (~uq) + cq.
+  carry_save_multiplier #(
+    .WIDTH(46)
+  ) u_ci_ui (
+    .multiplicand(ci_wide),
+    .multiplier(new_i),
+    .addend('0),
+    .sum(ci_ui_sum),
+    .carry(ci_ui_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(46)
+  ) u_cq_uq (
+    .multiplicand(cq_wide),
+    .multiplier(~new_q),
+    .addend(cq_wide),
+    .sum(cq_uq_negated_sum),
+    .carry(cq_uq_negated_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(46)
+  ) u_ci_uq (
+    .multiplicand(ci_wide),
+    .multiplier(new_q),
+    .addend('0),
+    .sum(ci_uq_sum),
+    .carry(ci_uq_carry)
+  );
+
+  carry_save_multiplier #(
+    .WIDTH(46)
+  ) u_cq_ui (
+    .multiplicand(cq_wide),
+    .multiplier(new_i),
+    .addend('0),
+    .sum(cq_ui_sum),
+    .carry(cq_ui_carry)
+  );
+
   always_ff @(posedge pass_clk) begin
-    ci_ui_high <= ci * $signed(new_i[15:8]);
-    ci_ui_low <= ci * $signed({1'b0, new_i[7:0]});
-    cq_uq_high <= cq * $signed(new_q[15:8]);
-    cq_uq_low <= cq * $signed({1'b0, new_q[7:0]});
-    ci_uq_high <= ci * $signed(new_q[15:8]);
-    ci_uq_low <= ci * $signed({1'b0, new_q[7:0]});
-    cq_ui_high <= cq * $signed(new_i[15:8]);
-    cq_ui_low <= cq * $signed({1'b0, new_i[7:0]});
+    estimate_i_products <= {cq_uq_negated_carry, cq_uq_negated_sum, ci_ui_carry, ci_ui_sum};
+    estimate_q_products <= {cq_ui_carry, cq_ui_sum, ci_uq_carry, ci_uq_sum};
   end
 
   always_ff @(posedge pass_clk) begin
@@ -398,47 +444,40 @@ module mac_lane (
     end
   end
 
-  // Align the estimate terms, Pi = ci ui - cq uq and Pq = ci uq + cq ui
-  // The first pass starts from zero. The subtracted terms are inverted, and
-  // the ones that complete their negation enter as free low carry bits.
-  assign estimate_i_terms[0] = accumulate_first ? '0 : partial_i_sum;
-  assign estimate_i_terms[1] = accumulate_first ? '0 : partial_i_carry;
-  assign estimate_i_terms[2] = 46'(ci_ui_high) << 8;
-  assign estimate_i_terms[3] = 46'(ci_ui_low);
-  assign estimate_i_terms[4] = ~(46'(cq_uq_high) << 8);
-  assign estimate_i_terms[5] = ~46'(cq_uq_low);
-  assign estimate_q_terms[0] = accumulate_first ? '0 : partial_q_sum;
-  assign estimate_q_terms[1] = accumulate_first ? '0 : partial_q_carry;
-  assign estimate_q_terms[2] = 46'(ci_uq_high) << 8;
-  assign estimate_q_terms[3] = 46'(ci_uq_low);
-  assign estimate_q_terms[4] = 46'(cq_ui_high) << 8;
-  assign estimate_q_terms[5] = 46'(cq_ui_low);
+  // Accumulate Pi = ci ui - cq uq and Pq = ci uq + cq ui in carry-save form, 19 + k
+  assign estimate_i_terms[3:0] = estimate_i_products;
+  assign estimate_i_terms[4] = accumulate_first ? '0 : partial_i_sum;
+  assign estimate_i_terms[5] = accumulate_first ? '0 : partial_i_carry;
+  assign estimate_q_terms[3:0] = estimate_q_products;
+  assign estimate_q_terms[4] = accumulate_first ? '0 : partial_q_sum;
+  assign estimate_q_terms[5] = accumulate_first ? '0 : partial_q_carry;
 
-  // Compress six terms to two in three levels
-  assign estimate_i_level1_sum = estimate_i_terms[0] ^ estimate_i_terms[1] ^ estimate_i_terms[2];
-  assign estimate_i_level1_carry = (majority(estimate_i_terms[0], estimate_i_terms[1], estimate_i_terms[2]) << 1) | 46'd1;
-  assign estimate_i_level2_sum = estimate_i_terms[3] ^ estimate_i_terms[4] ^ estimate_i_terms[5];
-  assign estimate_i_level2_carry = (majority(estimate_i_terms[3], estimate_i_terms[4], estimate_i_terms[5]) << 1) | 46'd1;
-  assign estimate_i_level3_sum = estimate_i_level1_sum ^ estimate_i_level1_carry ^ estimate_i_level2_sum;
-  assign estimate_i_level3_carry = majority(estimate_i_level1_sum, estimate_i_level1_carry, estimate_i_level2_sum) << 1;
-  assign estimate_i_level4_sum = estimate_i_level3_sum ^ estimate_i_level3_carry ^ estimate_i_level2_carry;
-  assign estimate_i_level4_carry = majority(estimate_i_level3_sum, estimate_i_level3_carry, estimate_i_level2_carry) << 1;
-  assign estimate_q_level1_sum = estimate_q_terms[0] ^ estimate_q_terms[1] ^ estimate_q_terms[2];
-  assign estimate_q_level1_carry = majority(estimate_q_terms[0], estimate_q_terms[1], estimate_q_terms[2]) << 1;
-  assign estimate_q_level2_sum = estimate_q_terms[3] ^ estimate_q_terms[4] ^ estimate_q_terms[5];
-  assign estimate_q_level2_carry = majority(estimate_q_terms[3], estimate_q_terms[4], estimate_q_terms[5]) << 1;
-  assign estimate_q_level3_sum = estimate_q_level1_sum ^ estimate_q_level1_carry ^ estimate_q_level2_sum;
-  assign estimate_q_level3_carry = majority(estimate_q_level1_sum, estimate_q_level1_carry, estimate_q_level2_sum) << 1;
-  assign estimate_q_level4_sum = estimate_q_level3_sum ^ estimate_q_level3_carry ^ estimate_q_level2_carry;
-  assign estimate_q_level4_carry = majority(estimate_q_level3_sum, estimate_q_level3_carry, estimate_q_level2_carry) << 1;
+  carry_save_tree #(
+    .WIDTH(46),
+    .COUNT(6)
+  ) u_estimate_i (
+    .terms(estimate_i_terms),
+    .ones('0),
+    .sum(estimate_i_sum),
+    .carry(estimate_i_carry)
+  );
 
-  // Accumulate in carry-save form, 18 + k
+  carry_save_tree #(
+    .WIDTH(46),
+    .COUNT(6)
+  ) u_estimate_q (
+    .terms(estimate_q_terms),
+    .ones('0),
+    .sum(estimate_q_sum),
+    .carry(estimate_q_carry)
+  );
+
   always_ff @(posedge pass_clk) begin
     if (accumulate_valid) begin
-      partial_i_sum <= estimate_i_level4_sum;
-      partial_i_carry <= estimate_i_level4_carry;
-      partial_q_sum <= estimate_q_level4_sum;
-      partial_q_carry <= estimate_q_level4_carry;
+      partial_i_sum <= estimate_i_sum;
+      partial_i_carry <= estimate_i_carry;
+      partial_q_sum <= estimate_q_sum;
+      partial_q_carry <= estimate_q_carry;
     end
   end
 
