@@ -1,0 +1,66 @@
+# Canceller build
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+WORK ?= $(CURDIR)/build/tlc
+DESIGN_JSON ?= $(CURDIR)/design.json
+
+# The platform sets its own list of cells to avoid, so the flip-flop without
+# a scan twin is barred here, on the command line of ORFS.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tlc/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DONT_USE_CELLS='$(DONT_USE)'
+RESULTS = $(WORK)/results/asap7/tlc/base
+LOGS = $(WORK)/logs/asap7/tlc/base
+
+.PHONY: synth floorplan place check-floorplan image FORCE
+synth: $(WORK)/1_synth.v
+floorplan: $(WORK)/2_floorplan.odb
+place: $(WORK)/3_place.odb
+
+# Stage inputs
+# A stage reruns when the content of one of its inputs changes, not its date.
+synth_inputs = $(DESIGN_JSON) $(addprefix $(CURDIR)/,$(shell jq -r '.files[]' $(DESIGN_JSON))) \
+	flow/tlc/config.mk
+floorplan_inputs = $(WORK)/1_synth.v constraints/tlc_func.sdc flow/tlc/config.mk \
+	flow/tlc/floorplan.tcl flow/lib/scan_swap.tcl flow/tlc/pdn.tcl flow/lib/check_supplies.tcl
+place_inputs = $(WORK)/2_floorplan.odb flow/tlc/config.mk flow/tlc/place.tcl flow/lib/scan_stitch.tcl
+
+# Bring each stage's database up to date before hashing it for the next
+$(WORK)/stamps/floorplan.hash: $(WORK)/1_synth.v
+$(WORK)/stamps/place.hash: $(WORK)/2_floorplan.odb
+
+# Record the hash of a stage's inputs, touching the stamp only when it changes
+$(WORK)/stamps/%.hash: FORCE
+	@mkdir -p $(@D)
+	@(echo '$(DONT_USE)'; sha256sum $($*_inputs)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# Synthesis
+$(WORK)/1_synth.v: $(WORK)/stamps/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# Floorplan, macros, taps and power grid
+# The constraints are read afresh here, so a change to them needs no new synthesis.
+$(WORK)/2_floorplan.odb: $(WORK)/stamps/floorplan.hash
+	$(ORFS) do-1_synth
+	! grep -H "STA-[0-9]*\] .* not found" $(LOGS)/1_synth.log
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+# Global placement, scan stitching, repair and detailed placement
+$(WORK)/3_place.odb: $(WORK)/stamps/place.hash
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+
+# Floorplan and scan check
+FLOW_SETTINGS ?= $(WORK)/flow_settings.txt
+
+$(WORK)/flow_settings.txt: flow/tlc/config.mk
+	$(ORFS) -s print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y > $@
+
+check-floorplan: $(WORK)/3_place.odb $(FLOW_SETTINGS)
+	PLACED_ODB=$(WORK)/3_place.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/check_floorplan.tcl

@@ -1,0 +1,49 @@
+# Canceller flow setup
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FLOW_LIBRARY := $(PROJECT)/flow
+
+# Design
+export DESIGN_NAME = tlc
+export PLATFORM = asap7
+DESIGN_JSON ?= $(PROJECT)/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT)/,$(shell jq -r '.files[]' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT)/constraints/tlc_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT)/constraints/tlc_shift.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Macros
+MACROS = fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ASAP7_USE_VT = LVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+# A first outline that floorplan.tcl resizes for the scan flip-flops and taps.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export FLOW_LIBRARY
+export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/tlc/floorplan.tcl
+export PDN_TCL = $(FLOW_LIBRARY)/tlc/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIBRARY)/lib/check_supplies.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/tlc/place.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
