@@ -48,7 +48,7 @@ module basis_unit #(
   logic                      square_carry_in [2];
   logic [17:0]               square_high_sum [2];
   logic [17:0]               square_high_carry [2];
-  logic [17:0]               square_high [2];
+  logic [18:0]               square_high [2];
   logic [16:0]               square_sum [2];
   logic [15:0]               power [2];
 
@@ -80,10 +80,13 @@ module basis_unit #(
   logic signed [19:0]        energy_difference;
   logic [18:0]               energy_line [TAPS];
   logic [23:0]               energy;
+  logic [23:0]               energy_next;
 
   logic [23:0]               divisor;
   logic [24:0]               remainder;
   logic [24:0]               remainder_shifted;
+  logic [25:0]               remainder_trial;
+  logic [25:0]               remainder_difference;
   logic [15:0]               quotient;
   logic                      step_overflow;
   logic [15:0]               normalized_step;
@@ -100,14 +103,14 @@ module basis_unit #(
   logic [29:0]               scaled_error_i_full;
   logic [29:0]               scaled_error_q_full;
 
-  // Open the work clock for edges 3 to 40
+  // Open the work clock for edges 3 to 53
   // A compare rather than a start cycle, so that the work clock also runs in
   // the first slot, whose cycle count starts at 5.
   always_ff @(posedge clk) begin
     if (rst) begin
       work_enable <= 1'b0;
     end else begin
-      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd38;
+      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd51;
     end
   end
 
@@ -205,12 +208,13 @@ module basis_unit #(
     end
 
     // Add the high bits, (i*i + q*q) >> 15
+    // The carry enters through an extra low bit to keep a two-operand add.
     // The result of x stands from 6 to 11, of t3 from 12 to 13 and of t5
     // from 14 on.
-    assign square_high[chain] = square_high_sum[chain] + square_high_carry[chain] + 18'(square_carry_in[chain]);
+    assign square_high[chain] = {square_high_sum[chain], 1'b1} + {square_high_carry[chain], square_carry_in[chain]};
 
     always_ff @(posedge work_clk) begin
-      square_sum[chain] <= square_high[chain][16:0];
+      square_sum[chain] <= square_high[chain][17:1];
     end
 
     // Take the power p of x, read by the scaler at 7 and 9
@@ -358,14 +362,18 @@ module basis_unit #(
     end
   end
 
-  // Slide the energy window over T samples, difference at 17 and E(n + 1) at 18
-  assign energy_new = taps_valid ? energy_sum : '0;
-
+  // Slide the energy window over T samples, E(n + 1) at 19
+  // The new energy is masked at 17, the difference formed at 18.
   always_ff @(posedge work_clk) begin
     if (cycle == 6'd16) begin
+      energy_new <= taps_valid ? energy_sum : '0;
+    end
+    if (cycle == 6'd17) begin
       energy_difference <= $signed({1'b0, energy_new}) - $signed({1'b0, energy_line[TAPS - 1]});
     end
   end
+
+  assign energy_next = energy + 24'(energy_difference);
 
   always_ff @(posedge work_clk) begin
     if (rst || (cycle == 6'd10 && taps_clear)) begin
@@ -373,8 +381,8 @@ module basis_unit #(
       for (int tap = 0; tap < TAPS; tap++) begin
         energy_line[tap] <= '0;
       end
-    end else if (cycle == 6'd17) begin
-      energy <= energy + 24'(energy_difference);
+    end else if (cycle == 6'd18) begin
+      energy <= energy_next;
       energy_line[0] <= energy_new;
       for (int tap = 1; tap < TAPS; tap++) begin
         energy_line[tap] <= energy_line[tap - 1];
@@ -382,18 +390,23 @@ module basis_unit #(
     end
   end
 
-  // Divide mu * 2^24 by E + 64, one quotient bit per cycle from 20 to 35
-  // The quotient exceeds 16 bits exactly when mu * 2^8 >= E + 64, which is
-  // checked at 20 instead of running the extra steps.
+  // Divide mu * 2^24 by E + 64, one quotient bit every second cycle from 21 to 52
+  // Each step subtracts in one cycle and keeps or drops the difference in
+  // the next, so the long carry chain has a stage of its own. The quotient
+  // exceeds 16 bits exactly when mu * 2^8 >= E + 64, which is checked at 21
+  // instead of running the extra steps.
   assign remainder_shifted = {remainder[23:0], 1'b0};
+  assign remainder_difference = {1'b0, remainder_shifted} - {2'b00, divisor};
 
   always_ff @(posedge work_clk) begin
-    if (cycle == 6'd18) begin
+    if (cycle == 6'd19) begin
       divisor <= energy + 24'd64;
       remainder <= {9'd0, step_size, 8'd0};
-    end else if (cycle >= 6'd19 && cycle <= 6'd34) begin
-      if (remainder_shifted >= {1'b0, divisor}) begin
-        remainder <= remainder_shifted - {1'b0, divisor};
+    end else if (cycle >= 6'd20 && cycle <= 6'd51) begin
+      if (!cycle[0]) begin
+        remainder_trial <= remainder_difference;
+      end else if (!remainder_trial[25]) begin
+        remainder <= remainder_trial[24:0];
         quotient <= {quotient[14:0], 1'b1};
       end else begin
         remainder <= remainder_shifted;
@@ -405,16 +418,16 @@ module basis_unit #(
   always_ff @(posedge work_clk) begin
     if (rst) begin
       step_overflow <= 1'b0;
-    end else if (cycle == 6'd19) begin
+    end else if (cycle == 6'd20) begin
       step_overflow <= remainder >= {1'b0, divisor};
     end
   end
 
-  // Hold nstep(n + 1) from 36
+  // Hold nstep(n + 1) from 53
   always_ff @(posedge work_clk) begin
     if (rst) begin
       normalized_step <= '0;
-    end else if (cycle == 6'd35) begin
+    end else if (cycle == 6'd52) begin
       normalized_step <= step_overflow ? 16'hffff : quotient;
     end
   end

@@ -40,8 +40,10 @@ module estimate_sum #(
   logic [22:0] i_high_carry;
   logic [22:0] q_high_sum;
   logic [22:0] q_high_carry;
-  logic [22:0] i_high;
-  logic [22:0] q_high;
+  logic [23:0] i_high;
+  logic [23:0] q_high;
+  logic [23:0] i_rounded;
+  logic [23:0] q_rounded;
 
   // Limit the shifted sum to 16 bits
   function automatic logic [15:0] saturate_16(input logic [23:0] value);
@@ -77,9 +79,9 @@ module estimate_sum #(
     end
   end
 
-  // Sum the lanes at 47, after the last accumulation at 42
+  // Sum the lanes at 46, after the last accumulation at 42
   always_ff @(posedge clk) begin
-    if (running && cycle == 6'd46) begin
+    if (running && cycle == 6'd45) begin
       i_total_sum <= i_sum[TERMS - 1];
       i_total_carry <= i_carry[TERMS - 1];
       q_total_sum <= q_sum[TERMS - 1];
@@ -87,12 +89,12 @@ module estimate_sum #(
     end
   end
 
-  // Add the low 23 bits at 48
+  // Add the low 23 bits at 47
   assign i_low = {1'b0, i_total_sum[22:0]} + {1'b0, i_total_carry[22:0]};
   assign q_low = {1'b0, q_total_sum[22:0]} + {1'b0, q_total_carry[22:0]};
 
   always_ff @(posedge clk) begin
-    if (running && cycle == 6'd47) begin
+    if (running && cycle == 6'd46) begin
       i_kept <= i_low[22];
       q_kept <= q_low[22];
       i_carry_in <= i_low[23];
@@ -104,17 +106,27 @@ module estimate_sum #(
     end
   end
 
-  // Add the high bits, shift by 22 and hold y at 49
-  assign i_high = i_high_sum + i_high_carry + 23'(i_carry_in);
-  assign q_high = q_high_sum + q_high_carry + 23'(q_carry_in);
+  // Add the high bits and shift by 22 at 48
+  // The carry enters through an extra low bit, so that the add keeps two
+  // operands and synthesis can build it as a prefix adder.
+  assign i_high = {i_high_sum, 1'b1} + {i_high_carry, i_carry_in};
+  assign q_high = {q_high_sum, 1'b1} + {q_high_carry, q_carry_in};
 
+  always_ff @(posedge clk) begin
+    if (running && cycle == 6'd47) begin
+      i_rounded <= {i_high[23:1], i_kept};
+      q_rounded <= {q_high[23:1], q_kept};
+    end
+  end
+
+  // Saturate and hold y at 49
   always_ff @(posedge clk) begin
     if (rst) begin
       estimate_i <= '0;
       estimate_q <= '0;
     end else if (running && cycle == 6'd48) begin
-      estimate_i <= saturate_16({i_high, i_kept});
-      estimate_q <= saturate_16({q_high, q_kept});
+      estimate_i <= saturate_16(i_rounded);
+      estimate_q <= saturate_16(q_rounded);
     end
   end
 

@@ -55,18 +55,16 @@ module mac_lane (
   logic [36:0]        update_i_level_carry;
   logic [36:0]        update_q_level_sum;
   logic [36:0]        update_q_level_carry;
-  logic [18:0]        update_i_low;
-  logic [18:0]        update_q_low;
-  logic [2:0]         update_i_kept;
-  logic [2:0]         update_q_kept;
+  logic [15:0]        update_i_low;
+  logic [15:0]        update_q_low;
   logic               update_i_carry_in;
   logic               update_q_carry_in;
-  logic [18:0]        update_i_high_sum;
-  logic [18:0]        update_i_high_carry;
-  logic [18:0]        update_q_high_sum;
-  logic [18:0]        update_q_high_carry;
-  logic [18:0]        update_i_high;
-  logic [18:0]        update_q_high;
+  logic [21:0]        update_i_high_sum;
+  logic [21:0]        update_i_high_carry;
+  logic [21:0]        update_q_high_sum;
+  logic [21:0]        update_q_high_carry;
+  logic [22:0]        update_i_high;
+  logic [22:0]        update_q_high;
   logic signed [20:0] update_i;
   logic signed [20:0] update_q;
 
@@ -238,7 +236,7 @@ module mac_lane (
     update_q_products <= {gi_uq_negated_carry, gi_uq_negated_sum, gq_ui_carry, gq_ui_sum};
   end
 
-  // Sum di = gi ui + gq uq and dq = gq ui - gi uq, and add the low 18 bits, 14 + k
+  // Sum di = gi ui + gq uq and dq = gq ui - gi uq, and add the low 15 bits, 14 + k
   carry_save_tree #(
     .WIDTH(37),
     .COUNT(4)
@@ -259,27 +257,27 @@ module mac_lane (
     .carry(update_q_level_carry)
   );
 
-  assign update_i_low = {1'b0, update_i_level_sum[17:0]} + {1'b0, update_i_level_carry[17:0]};
-  assign update_q_low = {1'b0, update_q_level_sum[17:0]} + {1'b0, update_q_level_carry[17:0]};
+  assign update_i_low = {1'b0, update_i_level_sum[14:0]} + {1'b0, update_i_level_carry[14:0]};
+  assign update_q_low = {1'b0, update_q_level_sum[14:0]} + {1'b0, update_q_level_carry[14:0]};
 
   always_ff @(posedge pass_clk) begin
-    update_i_kept <= update_i_low[17:15];
-    update_q_kept <= update_q_low[17:15];
-    update_i_carry_in <= update_i_low[18];
-    update_q_carry_in <= update_q_low[18];
-    update_i_high_sum <= update_i_level_sum[36:18];
-    update_i_high_carry <= update_i_level_carry[36:18];
-    update_q_high_sum <= update_q_level_sum[36:18];
-    update_q_high_carry <= update_q_level_carry[36:18];
+    update_i_carry_in <= update_i_low[15];
+    update_q_carry_in <= update_q_low[15];
+    update_i_high_sum <= update_i_level_sum[36:15];
+    update_i_high_carry <= update_i_level_carry[36:15];
+    update_q_high_sum <= update_q_level_sum[36:15];
+    update_q_high_carry <= update_q_level_carry[36:15];
   end
 
-  // Add the high bits and shift right by 15, 15 + k
-  assign update_i_high = update_i_high_sum + update_i_high_carry + 19'(update_i_carry_in);
-  assign update_q_high = update_q_high_sum + update_q_high_carry + 19'(update_q_carry_in);
+  // Add the high bits, which is the shift right by 15, 15 + k
+  // The carry enters through an extra low bit, so that the add keeps two
+  // operands and synthesis can build it as a prefix adder.
+  assign update_i_high = {update_i_high_sum, 1'b1} + {update_i_high_carry, update_i_carry_in};
+  assign update_q_high = {update_q_high_sum, 1'b1} + {update_q_high_carry, update_q_carry_in};
 
   always_ff @(posedge pass_clk) begin
-    update_i <= {update_i_high[17:0], update_i_kept};
-    update_q <= {update_q_high[17:0], update_q_kept};
+    update_i <= update_i_high[21:1];
+    update_q <= update_q_high[21:1];
   end
 
   // Update the coefficient, 16 + k
