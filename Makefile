@@ -14,14 +14,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RESULTS = $(WORK)/results/asap7/tlc/base
 LOGS = $(WORK)/logs/asap7/tlc/base
 
-.PHONY: synth floorplan place check-floorplan image FORCE
+.PHONY: synth floorplan place early check-floorplan check-floorplan-refuses image FORCE
 synth: $(WORK)/1_synth.v
 floorplan: $(WORK)/2_floorplan.odb
 place: $(WORK)/3_place.odb
 
 # Stage inputs
 # A stage reruns when the content of one of its inputs changes, not its date.
-synth_inputs = $(DESIGN_JSON) $(addprefix $(CURDIR)/,$(shell jq -r '.files[]' $(DESIGN_JSON))) \
+synth_inputs = $(DESIGN_JSON) $(addprefix $(dir $(DESIGN_JSON)),$(shell jq -r '.files[]' $(DESIGN_JSON))) \
 	flow/tlc/config.mk
 floorplan_inputs = $(WORK)/1_synth.v constraints/tlc_func.sdc flow/tlc/config.mk \
 	flow/tlc/floorplan.tcl flow/lib/scan_swap.tcl flow/tlc/pdn.tcl flow/lib/check_supplies.tcl
@@ -55,6 +55,10 @@ $(WORK)/3_place.odb: $(WORK)/stamps/place.hash
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
 
+# Constraints and taps of the placed design
+early: $(WORK)/3_place.odb
+	signoff run signoff/tlc.toml --early $(WORK)/3_place.odb
+
 # Floorplan and scan check
 FLOW_SETTINGS ?= $(WORK)/flow_settings.txt
 
@@ -64,3 +68,13 @@ $(WORK)/flow_settings.txt: flow/tlc/config.mk
 check-floorplan: $(WORK)/3_place.odb $(FLOW_SETTINGS)
 	PLACED_ODB=$(WORK)/3_place.odb FLOW_SETTINGS=$(FLOW_SETTINGS) \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
+
+# Show that the check refuses flow settings that route above M7
+check-floorplan-refuses: $(WORK)/3_place.odb
+	! $(MAKE) --no-print-directory check-floorplan FLOW_SETTINGS=tests/cases/floorplan_settings_top_m9.txt
+
+# Layout picture of the placed design
+image: $(WORK)/3_place.odb
+	mkdir -p runs
+	LAYOUT_ODB=$(WORK)/3_place.odb LAYOUT_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_settings -gui flow/layout_image.tcl
