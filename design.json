@@ -56,7 +56,8 @@
       "+test=divsync",
       "+test=delay",
       "+test=nco",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -628,7 +628,70 @@ def fullscale(folder):
         assert trace.saturation[name], f"fullscale never reaches {name}"
 
 
-GENERATORS = (workload, hops, config, reset, resets, divsync, delay, nco, fullscale)
+def without_fifth(cycles, chain):
+    """Return the expected pins of a model whose fifth-order term of one chain is always zero."""
+
+    class Stripped(model.Canceller):
+        def regressors(self, words):
+            regressors = super().regressors(words)
+            first = (3 * chain + 2) * self.taps
+            return regressors[:first] + [(0, 0)] * self.taps + regressors[first + self.taps:]
+
+    # Swap the model's canceller for the run only
+    original = model.Canceller
+    model.Canceller = Stripped
+    try:
+        expected, _ = model.simulate(cycles)
+    finally:
+        model.Canceller = original
+    return expected
+
+
+def step(folder):
+    case = Case("step", 17)
+    case.release(2)
+    case.phase("full-scale tone and strong Bluetooth at step 255")
+    case.pre(tune(36) + [(model.STEP, 255), (model.DELAY, 6), (model.ENABLE, 1)])
+    case.slots(200)
+    case.slot([(model.STEP, 24)])
+    case.phase("Wi-Fi reference at step 24")
+    wifi = len(case.lines)
+    case.slots(80)
+    case.slot([(model.STEP, 4)])
+    case.phase("step 4, normalized step below its cap")
+    small = len(case.lines)
+    case.slots(30)
+    case.slot([(model.DELAY, 6)])
+    case.phase("delay rewritten at step 4")
+    case.slots(40)
+    case.slot([(model.STEP, 16)], late=True)
+    case.phase("step word in the cycle before a sample")
+    case.slots(30)
+
+    # Drive a tone on the channel, clipped at the corners, then Wi-Fi noise
+    reference = (("tone", 0, 1e6, 2900.0), ("wifi", wifi, 1100.0))
+    radio = Radio(case, delay=6, reference=reference, bluetooth=5.0, level_window=(wifi, len(case.lines)))
+    trace, _ = write_case(case, radio, folder)
+
+    # Check that the fifth-order terms of each chain reach the pins
+    expected, _ = model.simulate(cycles_of(case))
+    for chain in range(2):
+        differing = sum(left != right for left, right in zip(expected, without_fifth(cycles_of(case), chain)))
+        print(f"  chain {'ab'[chain]} without its fifth-order term: {differing} cycles differ")
+        assert differing, f"the fifth-order term of chain {'ab'[chain]} never reaches the pins"
+
+    # Check that the small step runs below the cap once the tap lines refill
+    below = 0
+    step_size = 0
+    for record in trace.slots:
+        step_size = record["packet"].get(model.STEP, step_size)
+        if small <= record["line"] < small + 16 * 71:
+            below += (step_size << 24) // (record["energy"] + 64) < 65535
+    print(f"  normalized step below its cap in {below} of 71 slots at step 4")
+    assert below >= 50, "the normalized step stays at its cap at step 4"
+
+
+GENERATORS = (workload, hops, config, reset, resets, divsync, delay, nco, fullscale, step)
 
 
 def generate(target):

@@ -197,6 +197,27 @@ def test_three_lanes():
     assert [record["clean"] for record in three.samples] != [record["clean"] for record in two.samples]
 
 
+def test_fifth_order_terms_show_only_at_full_scale():
+    case = generate.Case("weak", 5)
+    case.release(0)
+    case.pre(generate.tune(36) + [(model.STEP, 28), (model.DELAY, 3), (model.ENABLE, 1)])
+    case.slots(120)
+    generate.Radio(case, delay=3).fill()
+    cycles = generate.cycles_of(case)
+    expected, _ = model.simulate(cycles)
+
+    # Check that 5 dB below full scale hides the fifth-order terms, so the generator's check fails there
+    for chain in range(2):
+        assert generate.without_fifth(cycles, chain) == expected, chain
+
+    # Check that the step case shows the term of each chain
+    folder = CASES / "step"
+    cycles = read_stimulus(folder / "stimulus.hex")
+    expected = read_expected(folder / "expected.hex")
+    for chain in range(2):
+        assert mismatches(expected, generate.without_fifth(cycles, chain)), chain
+
+
 def test_cases_match_model():
     folders = sorted(path for path in CASES.iterdir() if path.is_dir())
     assert folders, "no cases in tests/cases"
