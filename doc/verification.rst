@@ -120,6 +120,13 @@ sizes of 20 to 28. At lower levels the regressor energy E stays below
 filter adapts too slowly for a short run. The workload reaches about 19 dB
 of cancellation in its last 300 samples.
 
+At 5 dB below full scale the fifth-order term t5 is 0 or -1 in almost every
+sample, and with step sizes of 20 and more the normalized step sits at its
+ceiling in the first slots after the tap lines are cleared. Neither the
+fifth-order path nor the divider below its ceiling would then show at the
+pins, so the step case drives a reference at full scale and a step size of
+4.
+
 Runs
 ----
 
@@ -166,13 +173,29 @@ Run                    What it covers                                  Finding o
                        saturating high and low, a frozen set that      sample, disabled output 4 rx
                        saturates the estimate and the output, and
                        full-scale RX while disabled
+``+test=step``         a tone on the channel at full scale, clipped    fifth-order terms t5 of both chains,
+                       at the corners, with a Bluetooth signal five    normalized step below its ceiling,
+                       times the leakage at step 255, then Wi-Fi       regressor energy after a restart of
+                       noise at step 24 and at step 4, the reference   the delay, step size word in the last
+                       delay rewritten at step 4, and a step size      cycle of a packet
+                       word alone in the cycle before a sample
 =====================  ==============================================  ======================================
 
 The generator asserts that each case does what it claims. The hops case
 must cancel at least 6 dB more in the first 20 samples after a return to a
 saved group than after a hop to a never-saved one, and the fullscale case
 must saturate the coefficients, the estimate and the cleaned sample in
-both directions.
+both directions. For the step case, the generator runs the model once more
+for each chain with that chain's fifth-order term held at zero, and at
+least one checked cycle must differ. The normalized step at step 4 must
+also stay below its ceiling in at least 50 of the 71 slots after the step
+change.
+
+The fifth-order term reaches the pins only through coefficient changes of
+a few thousand LSB, so whether a case shows it depends on its random
+draws. With the seed of the step case, 272 cycles differ for chain A and
+304 for chain B, and the first differs in the 20th slot. If you change
+the case, keep the check passing with a new seed rather than lowering it.
 
 Rules where the specification leaves room
 -----------------------------------------
@@ -205,33 +228,38 @@ quadrant rule against the sine, the CIC and halfband against the same
 filters written as plain sums, the DC gain of 4, the first adapted
 coefficient at delays 0, 5 and 63, that an NCO change keeps the set while
 the tap lines are zero, the outcome of every hop case, the update against
-the NLMS update in real units, and a run with ``LANES`` of 3. It runs every
-committed case through the model and compares the result with
+the NLMS update in real units, and a run with ``LANES`` of 3. It shows that
+holding the fifth-order term of a chain at zero changes no cycle of a case
+at 5 dB below full scale but changes the step case for both chains. It runs
+every committed case through the model and compares the result with
 ``expected.hex``, and it corrupts one expected sample to show that the
 comparison reports exactly that cycle.
 
 Results
 -------
 
-The runs below were made with Verilator 5.046 on the RTL of commit
-``938fcf6``, built from the files that ``design.json`` lists, the three
-macro models and ``tb/kit_cells.sv``. Every run passed, once with all
-registers starting at zero and once from random initial values
-(``+verilator+rand+reset+2``).
+The runs below were made by ``signoff run signoff/tlc.toml --only
+design,bench`` with Verilator 5.046 on a clean export of commit ``f7aab51``
+with the step case added, built from the files that ``design.json`` lists,
+the three macro models and ``tb/kit_cells.sv``. Every run passed. The same
+build also passed every run from random initial values
+(``+verilator+rand+reset+2``). The bench check took 14 s, most of it for
+the build, and the runs together took 1.9 s.
 
 =============  ========  ========  ===========  ==========
-Run            Compared  Timed     clk_div4     CPU time
+Run            Compared  Timed     clk_div4     Wall time
                          only      cycles
 =============  ========  ========  ===========  ==========
-workload       1100      0         17634        0.28 s
-hops           717       0         11503        0.11 s
-config         270       0         4399         0.07 s
-reset          366       0         5931         0.08 s
-resets         421       0         7105         0.11 s
-divsync        101       20        2017         0.03 s
-delay          296       0         4767         0.07 s
-nco            302       0         4863         0.07 s
-fullscale      701       0         11247        0.16 s
+workload       1100      0         17634        0.45 s
+hops           717       0         11503        0.31 s
+config         270       0         4399         0.11 s
+reset          366       0         5931         0.15 s
+resets         421       0         7105         0.18 s
+divsync        101       20        2017         0.05 s
+delay          296       0         4767         0.12 s
+nco            302       0         4863         0.11 s
+fullscale      701       0         11247        0.28 s
+step           384       0         6175         0.16 s
 =============  ========  ========  ===========  ==========
 
 The workload measures 64 core cycles per cleaned sample and a latency of
@@ -240,5 +268,68 @@ run, 19 of the 20 samples after the phase move in traffic differ in value
 from the model, which counts slots in ``clk_div4`` cycles. Their timing is
 right.
 
-These runs were not made through ``signoff``, and gate-level runs,
-coverage and mutants have not been run yet.
+Gate-level runs and coverage have not been run yet.
+
+Mutants
+~~~~~~~
+
+``signoff run signoff/tlc.toml --only mutants`` on the same commit catches
+27 of the 30 mutants drawn over all modules (90%, at least 85 needed) and
+17 of the 20 in control logic (85%, at least 70 needed). The step run was
+added for three survivors of an earlier draw:
+
+* the squarer of chain A loaded with t5 in every cycle but the three load
+  cycles, which leaves t5 of chain A at zero,
+* the step size taken at every ``clk_div4`` edge but the one that closes a
+  packet, which loses a step size word in the last cycle of a packet,
+* the validity of the tap lines updated in every core cycle, which adds
+  the energy of the word before v to E for T slots after a restart of the
+  delay.
+
+The step run failed on all three in that draw. The draw on this commit
+holds the first two and a bit of the adder tree in the scaler of chain A,
+and the step run is the only run that catches these three.
+
+The six survivors below change no pin behaviour that the specification
+defines, so no test is written for them.
+
+======================================  ===========================================================
+Survivor                                Why no pin shows it
+======================================  ===========================================================
+bit 15 of p stuck at 0 in the scaler    The mixer output is at most 2895 per part, the CIC output
+of chain A                              at most 4 times that and the halfband output at most 612/512
+                                        times the CIC output, so a delayed word part is at most
+                                        13,842 and p at most 5,847. Bits 13 to 15 of p are never 1.
+second stage of the ``clk_div2`` reset  It only delays the assertion of the ``clk_div2`` reset by one
+synchronizer not cleared by ``rst_n``   ``clk_div2`` edge. The release is unchanged, and the 80-cycle
+                                        minimum reset clears the front end long before it ends. The
+                                        extra edge can write one delay RAM word, which is rewritten
+                                        before any read uses it. Only an ``rst_n`` pulse shorter
+                                        than one ``clk_div2`` cycle, which the specification
+                                        forbids, would show it.
+``test_mode`` stuck at 0 in             It differs only with ``test_mode`` high and ``scan_en`` low.
+``test_mode | scan_en``                 That is neither the functional mode nor scan shift. A
+                                        capture pattern simulation would see it, and the scan
+                                        shift simulation cannot, because it keeps ``scan_en`` high.
+``test_mode`` stuck at 0 in a reset     It differs only in test mode, where the synchronizer then
+synchronizer bypass                     releases two ``scan_clk`` edges late. In shift every
+                                        flip-flop takes its scan input and ignores the reset, and
+                                        the RTL ties ``scan_out`` low, so neither this bench nor
+                                        the scan shift simulation sees it.
+halfband step counter not cleared by    A start always comes at core cycle 12 of a slot, when 4 of
+the front-end start                     the 24 steps are left. Those steps multiply the ring and the
+                                        older even sample, which the start has cleared, so they add
+                                        zeros to partial sums that are zero, and the next odd shift
+                                        restarts the count as before. The halfband word matched in
+                                        every cycle of the hops, reset and nco runs.
+clock gate of lane 1 always enabled     The extra edges fall after the pass has drained, when
+                                        every register on that clock either holds through its own
+                                        enable or is written again before the next pass uses it.
+                                        With the gates of both lanes always enabled, the partial
+                                        sums, the RAM enables and addresses, and the write data of
+                                        every enabled write matched in every core cycle of the
+                                        hops, reset and nco runs.
+======================================  ===========================================================
+
+The matches in the last two rows come from a copy of the RTL with the
+change made by hand and a print of the named signals, which is not kept.
