@@ -78,3 +78,23 @@ image: $(WORK)/3_place.odb
 	mkdir -p runs
 	LAYOUT_ODB=$(WORK)/3_place.odb LAYOUT_IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_settings -gui flow/layout_image.tcl
+
+# Model and case files
+.PHONY: model-check function reset20 fourstate ci
+model-check:
+	python3 model/test_model.py
+	python3 model/generate.py --check
+
+# Testbench, coverage and mutants on the RTL
+function:
+	signoff run signoff/tlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+# Project simulations of the reset and divider behaviour
+reset20:
+	tests/reset20/run.sh
+
+fourstate:
+	tests/fourstate/run.sh
+
+# Continuous integration
+ci: model-check function reset20 fourstate place early check-floorplan check-floorplan-refuses
