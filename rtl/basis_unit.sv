@@ -76,17 +76,24 @@ module basis_unit #(
 
   logic [17:0]               energy_pair;
   logic [18:0]               energy_sum;
+  logic                      energy_sum_carry;
+  logic [10:0]               energy_sum_low_next;
+  logic [9:0]                energy_sum_high_next;
   logic [18:0]               energy_new;
   logic signed [19:0]        energy_difference;
   logic [18:0]               energy_line [TAPS];
   logic [23:0]               energy;
-  logic [23:0]               energy_next;
+  logic [12:0]               energy_low;
+  logic [12:0]               energy_high;
+  logic                      energy_carry;
 
   logic [23:0]               divisor;
   logic [24:0]               remainder;
   logic [24:0]               remainder_shifted;
-  logic [25:0]               remainder_trial;
-  logic [25:0]               remainder_difference;
+  logic [13:0]               remainder_low;
+  logic [13:0]               remainder_high;
+  logic [12:0]               remainder_difference;
+  logic                      remainder_borrow;
   logic [15:0]               quotient;
   logic                      step_overflow;
   logic [15:0]               normalized_step;
@@ -103,14 +110,14 @@ module basis_unit #(
   logic [29:0]               scaled_error_i_full;
   logic [29:0]               scaled_error_q_full;
 
-  // Open the work clock for edges 3 to 53
+  // Open the work clock for edges 3 to 55
   // A compare rather than a start cycle, so that the work clock also runs in
   // the first slot, whose cycle count starts at 5.
   always_ff @(posedge clk) begin
     if (rst) begin
       work_enable <= 1'b0;
     end else begin
-      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd51;
+      work_enable <= running && cycle >= 6'd1 && cycle <= 6'd53;
     end
   end
 
@@ -324,7 +331,7 @@ module basis_unit #(
     end
   end
 
-  // Step the regressor indices, u(n) from 12 and u(n + 1) from 17
+  // Step the regressor indices, u(n) from 12 and u(n + 1) from 18
   always_ff @(posedge work_clk) begin
     if (rst || cycle == 6'd10) begin
       old_index <= '0;
@@ -334,7 +341,7 @@ module basis_unit #(
   end
 
   always_ff @(posedge work_clk) begin
-    if (rst || cycle == 6'd15) begin
+    if (rst || cycle == 6'd16) begin
       new_index <= '0;
     end else if (new_index != 5'(PASSES - 1)) begin
       new_index <= new_index + 5'd1;
@@ -354,59 +361,78 @@ module basis_unit #(
   end
 
   // Add the energy of the six new terms at 8, 14 and 16
+  // Each high half follows its low half one cycle later with the carry,
+  // which works because the pair of t3 stands from 13 to 14 and that of t5
+  // from 15 on.
+  assign energy_sum_low_next = {1'b0, energy_sum[9:0]} + {1'b0, energy_pair[9:0]};
+  assign energy_sum_high_next = {energy_sum[18:10], 1'b1} + {1'b0, energy_pair[17:10], energy_sum_carry};
+
   always_ff @(posedge work_clk) begin
     if (cycle == 6'd7) begin
       energy_sum <= 19'(energy_pair);
+      energy_sum_carry <= 1'b0;
     end else if (cycle == 6'd13 || cycle == 6'd15) begin
-      energy_sum <= energy_sum + 19'(energy_pair);
+      energy_sum[9:0] <= energy_sum_low_next[9:0];
+      energy_sum_carry <= energy_sum_low_next[10];
+    end else if (cycle == 6'd14 || cycle == 6'd16) begin
+      energy_sum[18:10] <= energy_sum_high_next[9:1];
     end
   end
 
-  // Slide the energy window over T samples, E(n + 1) at 19
-  // The new energy is masked at 17, the difference formed at 18.
+  // Slide the energy window over T samples, E(n + 1) at 21
+  // The new energy is masked at 18, the difference formed at 19.
   always_ff @(posedge work_clk) begin
-    if (cycle == 6'd16) begin
+    if (cycle == 6'd17) begin
       energy_new <= taps_valid ? energy_sum : '0;
     end
-    if (cycle == 6'd17) begin
+    if (cycle == 6'd18) begin
       energy_difference <= $signed({1'b0, energy_new}) - $signed({1'b0, energy_line[TAPS - 1]});
     end
   end
 
-  assign energy_next = energy + 24'(energy_difference);
+  // Add the low half at 20 and the high half at 21
+  assign energy_low = {1'b0, energy[11:0]} + {1'b0, energy_difference[11:0]};
+  assign energy_high = {energy[23:12], 1'b1} + {12'($signed(energy_difference[19:12])), energy_carry};
 
   always_ff @(posedge work_clk) begin
     if (rst || (cycle == 6'd10 && taps_clear)) begin
       energy <= '0;
+      energy_carry <= 1'b0;
       for (int tap = 0; tap < TAPS; tap++) begin
         energy_line[tap] <= '0;
       end
-    end else if (cycle == 6'd18) begin
-      energy <= energy_next;
+    end else if (cycle == 6'd19) begin
+      energy[11:0] <= energy_low[11:0];
+      energy_carry <= energy_low[12];
       energy_line[0] <= energy_new;
       for (int tap = 1; tap < TAPS; tap++) begin
         energy_line[tap] <= energy_line[tap - 1];
       end
+    end else if (cycle == 6'd20) begin
+      energy[23:12] <= energy_high[12:1];
     end
   end
 
-  // Divide mu * 2^24 by E + 64, one quotient bit every second cycle from 21 to 52
-  // Each step subtracts in one cycle and keeps or drops the difference in
-  // the next, so the long carry chain has a stage of its own. The quotient
-  // exceeds 16 bits exactly when mu * 2^8 >= E + 64, which is checked at 21
-  // instead of running the extra steps.
+  // Divide mu * 2^24 by E + 64, one quotient bit every second cycle from 23 to 54
+  // Each step subtracts the low 13 bits in one cycle, then the high bits with
+  // the borrow, and keeps or drops the difference, so no stage holds more
+  // than about half the carry chain. The quotient exceeds 16 bits exactly
+  // when mu * 2^8 >= E + 64, which is checked at 23 instead of running the
+  // extra steps.
   assign remainder_shifted = {remainder[23:0], 1'b0};
-  assign remainder_difference = {1'b0, remainder_shifted} - {2'b00, divisor};
+  assign remainder_low = {1'b0, remainder_shifted[12:0]} - {1'b0, divisor[12:0]};
+  assign remainder_high = {1'b0, remainder_shifted[24:13], 1'b0} - {2'b00, divisor[23:13], remainder_borrow};
 
   always_ff @(posedge work_clk) begin
-    if (cycle == 6'd19) begin
+    if (cycle == 6'd21) begin
       divisor <= energy + 24'd64;
       remainder <= {9'd0, step_size, 8'd0};
-    end else if (cycle >= 6'd20 && cycle <= 6'd51) begin
+    end else if (cycle >= 6'd22 && cycle <= 6'd53) begin
       if (!cycle[0]) begin
-        remainder_trial <= remainder_difference;
-      end else if (!remainder_trial[25]) begin
-        remainder <= remainder_trial[24:0];
+        remainder_difference <= remainder_low[12:0];
+        remainder_borrow <= remainder_low[13];
+      end else if (!remainder_high[13]) begin
+        remainder <= {remainder_high[12:1], remainder_difference};
         quotient <= {quotient[14:0], 1'b1};
       end else begin
         remainder <= remainder_shifted;
@@ -418,16 +444,16 @@ module basis_unit #(
   always_ff @(posedge work_clk) begin
     if (rst) begin
       step_overflow <= 1'b0;
-    end else if (cycle == 6'd20) begin
+    end else if (cycle == 6'd22) begin
       step_overflow <= remainder >= {1'b0, divisor};
     end
   end
 
-  // Hold nstep(n + 1) from 53
+  // Hold nstep(n + 1) from 55
   always_ff @(posedge work_clk) begin
     if (rst) begin
       normalized_step <= '0;
-    end else if (cycle == 6'd52) begin
+    end else if (cycle == 6'd54) begin
       normalized_step <= step_overflow ? 16'hffff : quotient;
     end
   end

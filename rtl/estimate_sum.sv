@@ -30,18 +30,26 @@ module estimate_sum #(
   logic [45:0] i_total_carry;
   logic [45:0] q_total_sum;
   logic [45:0] q_total_carry;
-  logic [23:0] i_low;
-  logic [23:0] q_low;
-  logic        i_kept;
-  logic        q_kept;
-  logic        i_carry_in;
-  logic        q_carry_in;
-  logic [22:0] i_high_sum;
-  logic [22:0] i_high_carry;
-  logic [22:0] q_high_sum;
-  logic [22:0] q_high_carry;
-  logic [23:0] i_high;
-  logic [23:0] q_high;
+  logic [15:0] i_low;
+  logic [15:0] q_low;
+  logic        i_low_carry;
+  logic        q_low_carry;
+  logic [30:0] i_upper_sum;
+  logic [30:0] i_upper_carry;
+  logic [30:0] q_upper_sum;
+  logic [30:0] q_upper_carry;
+  logic [16:0] i_middle;
+  logic [16:0] q_middle;
+  logic [7:0]  i_kept;
+  logic [7:0]  q_kept;
+  logic        i_middle_carry;
+  logic        q_middle_carry;
+  logic [15:0] i_top_sum;
+  logic [15:0] i_top_carry;
+  logic [15:0] q_top_sum;
+  logic [15:0] q_top_carry;
+  logic [16:0] i_top;
+  logic [16:0] q_top;
   logic [23:0] i_rounded;
   logic [23:0] q_rounded;
 
@@ -79,9 +87,9 @@ module estimate_sum #(
     end
   end
 
-  // Sum the lanes at 46, after the last accumulation at 42
+  // Sum the lanes at 45, after the last accumulation at 43
   always_ff @(posedge clk) begin
-    if (running && cycle == 6'd45) begin
+    if (running && cycle == 6'd44) begin
       i_total_sum <= i_sum[TERMS - 1];
       i_total_carry <= i_carry[TERMS - 1];
       q_total_sum <= q_sum[TERMS - 1];
@@ -89,33 +97,47 @@ module estimate_sum #(
     end
   end
 
-  // Add the low 23 bits at 47
-  assign i_low = {1'b0, i_total_sum[22:0]} + {1'b0, i_total_carry[22:0]};
-  assign q_low = {1'b0, q_total_sum[22:0]} + {1'b0, q_total_carry[22:0]};
+  // Add bits 0 to 14 at 46, 15 to 29 at 47 and 30 to 45 at 48
+  // Only the carry of the lowest part matters after the shift by 22. Each
+  // carry enters the next part through an extra low bit, so that every add
+  // keeps two operands.
+  assign i_low = {1'b0, i_total_sum[14:0]} + {1'b0, i_total_carry[14:0]};
+  assign q_low = {1'b0, q_total_sum[14:0]} + {1'b0, q_total_carry[14:0]};
 
   always_ff @(posedge clk) begin
-    if (running && cycle == 6'd46) begin
-      i_kept <= i_low[22];
-      q_kept <= q_low[22];
-      i_carry_in <= i_low[23];
-      q_carry_in <= q_low[23];
-      i_high_sum <= i_total_sum[45:23];
-      i_high_carry <= i_total_carry[45:23];
-      q_high_sum <= q_total_sum[45:23];
-      q_high_carry <= q_total_carry[45:23];
+    if (running && cycle == 6'd45) begin
+      i_low_carry <= i_low[15];
+      q_low_carry <= q_low[15];
+      i_upper_sum <= i_total_sum[45:15];
+      i_upper_carry <= i_total_carry[45:15];
+      q_upper_sum <= q_total_sum[45:15];
+      q_upper_carry <= q_total_carry[45:15];
     end
   end
 
-  // Add the high bits and shift by 22 at 48
-  // The carry enters through an extra low bit, so that the add keeps two
-  // operands and synthesis can build it as a prefix adder.
-  assign i_high = {i_high_sum, 1'b1} + {i_high_carry, i_carry_in};
-  assign q_high = {q_high_sum, 1'b1} + {q_high_carry, q_carry_in};
+  assign i_middle = {1'b0, i_upper_sum[14:0], 1'b1} + {1'b0, i_upper_carry[14:0], i_low_carry};
+  assign q_middle = {1'b0, q_upper_sum[14:0], 1'b1} + {1'b0, q_upper_carry[14:0], q_low_carry};
+
+  always_ff @(posedge clk) begin
+    if (running && cycle == 6'd46) begin
+      i_kept <= i_middle[15:8];
+      q_kept <= q_middle[15:8];
+      i_middle_carry <= i_middle[16];
+      q_middle_carry <= q_middle[16];
+      i_top_sum <= i_upper_sum[30:15];
+      i_top_carry <= i_upper_carry[30:15];
+      q_top_sum <= q_upper_sum[30:15];
+      q_top_carry <= q_upper_carry[30:15];
+    end
+  end
+
+  assign i_top = {i_top_sum, 1'b1} + {i_top_carry, i_middle_carry};
+  assign q_top = {q_top_sum, 1'b1} + {q_top_carry, q_middle_carry};
 
   always_ff @(posedge clk) begin
     if (running && cycle == 6'd47) begin
-      i_rounded <= {i_high[23:1], i_kept};
-      q_rounded <= {q_high[23:1], q_kept};
+      i_rounded <= {i_top[16:1], i_kept};
+      q_rounded <= {q_top[16:1], q_kept};
     end
   end
 

@@ -66,7 +66,7 @@ module hop_control (
     end
   end
 
-  // Open the lane pipelines for edges 11 to 42
+  // Open the lane pipelines for edges 11 to 43
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_start <= 1'b0;
@@ -75,7 +75,7 @@ module hop_control (
       pass_start <= running && cycle == 6'd9;
       if (running && cycle == 6'd9) begin
         pass_enable <= 1'b1;
-      end else if (cycle == 6'd41) begin
+      end else if (cycle == 6'd42) begin
         pass_enable <= 1'b0;
       end
     end
@@ -88,14 +88,15 @@ module hop_control (
   assign load_odd = load_cycle && load_offset[1];
   assign load_address = new_base + 8'(load_offset[5:2]);
 
-  // Save pair j of the old group, issued at 16 + 2j and written at 18 + 2j
-  assign save_cycle = running && save && cycle[0] && cycle >= 6'd15 && cycle <= 6'd37;
-  assign save_offset = cycle - 6'd15;
+  // Save pair j of the old group, issued at 17 + 2j and written at 19 + 2j
+  // A save issued in the same cycle as a load always goes to the other RAM.
+  assign save_cycle = running && save && !cycle[0] && cycle >= 6'd16 && cycle <= 6'd38;
+  assign save_offset = cycle - 6'd16;
   assign save_even = save_cycle && !save_offset[1];
   assign save_odd = save_cycle && save_offset[1];
   assign save_address = old_base + 8'(save_offset[5:2]);
 
-  // Issue store accesses, never a load and a save in one cycle
+  // Issue store accesses, one for each RAM and cycle at most
   always_ff @(posedge clk) begin
     if (rst) begin
       store_even_enable <= 1'b0;

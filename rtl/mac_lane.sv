@@ -29,8 +29,8 @@ module mac_lane (
 
   logic               read_enable;
   logic [4:0]         read_address;
-  logic [5:1]         stage_valid;
-  logic [4:0]         stage_index [1:5];
+  logic [6:1]         stage_valid;
+  logic [4:0]         stage_index [1:6];
 
   logic [45:0]        active_read_data;
   logic [45:0]        coefficient_read;
@@ -68,14 +68,27 @@ module mac_lane (
   logic signed [20:0] update_i;
   logic signed [20:0] update_q;
 
-  logic signed [23:0] updated_i_wide;
-  logic signed [23:0] updated_q_wide;
+  logic [12:0]        updated_i_low;
+  logic [12:0]        updated_q_low;
+  logic [11:0]        updated_i_low_kept;
+  logic [11:0]        updated_q_low_kept;
+  logic               updated_i_carry_in;
+  logic               updated_q_carry_in;
+  logic [11:0]        coefficient_i_high;
+  logic [11:0]        coefficient_q_high;
+  logic [11:0]        update_i_high_part;
+  logic [11:0]        update_q_high_part;
+  logic [12:0]        updated_i_high;
+  logic [12:0]        updated_q_high;
+  logic [23:0]        updated_i_wide;
+  logic [23:0]        updated_q_wide;
   logic [22:0]        updated_i;
   logic [22:0]        updated_q;
   logic [45:0]        updated_coefficient;
   logic [45:0]        updated_previous;
   logic [45:0]        new_coefficient;
   logic [45:0]        new_aligned;
+  logic [45:0]        new_delayed;
   logic [45:0]        use_coefficient;
   logic               write_enable;
   logic [4:0]         write_address;
@@ -124,7 +137,7 @@ module mac_lane (
     return value[22:0];
   endfunction
 
-  // Gate the pass pipeline, edges 11 to 42
+  // Gate the pass pipeline, edges 11 to 43
   assign gate_enable = pass_enable | rst;
 
   clock_gate u_gate (
@@ -153,7 +166,7 @@ module mac_lane (
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:1], read_enable};
+      stage_valid <= {stage_valid[5:1], read_enable};
     end
   end
 
@@ -163,9 +176,10 @@ module mac_lane (
     stage_index[3] <= stage_index[2];
     stage_index[4] <= stage_index[3];
     stage_index[5] <= stage_index[4];
+    stage_index[6] <= stage_index[5];
   end
 
-  // Read coefficient k at 12 + k and write it at 18 + k
+  // Read coefficient k at 12 + k and write it at 19 + k
   ram_active u_active (
     .clk(clk),
     .read_enable(read_enable),
@@ -280,38 +294,56 @@ module mac_lane (
     update_q <= update_q_high[21:1];
   end
 
-  // Update the coefficient, 16 + k
-  assign updated_i_wide = $signed(coefficient_aligned[22:0]) + update_i;
-  assign updated_q_wide = $signed(coefficient_aligned[45:23]) + update_q;
+  // Update the coefficient, low 12 bits at 16 + k
+  assign updated_i_low = {1'b0, coefficient_aligned[11:0]} + {1'b0, update_i[11:0]};
+  assign updated_q_low = {1'b0, coefficient_aligned[34:23]} + {1'b0, update_q[11:0]};
+
+  always_ff @(posedge pass_clk) begin
+    updated_i_low_kept <= updated_i_low[11:0];
+    updated_q_low_kept <= updated_q_low[11:0];
+    updated_i_carry_in <= updated_i_low[12];
+    updated_q_carry_in <= updated_q_low[12];
+    coefficient_i_high <= 12'($signed(coefficient_aligned[22:12]));
+    coefficient_q_high <= 12'($signed(coefficient_aligned[45:35]));
+    update_i_high_part <= 12'($signed(update_i[20:12]));
+    update_q_high_part <= 12'($signed(update_q[20:12]));
+    new_aligned <= new_coefficient;
+  end
+
+  // Add the high 12 bits and saturate at 17 + k
+  assign updated_i_high = {coefficient_i_high, 1'b1} + {update_i_high_part, updated_i_carry_in};
+  assign updated_q_high = {coefficient_q_high, 1'b1} + {update_q_high_part, updated_q_carry_in};
+  assign updated_i_wide = {updated_i_high[12:1], updated_i_low_kept};
+  assign updated_q_wide = {updated_q_high[12:1], updated_q_low_kept};
   assign updated_i = saturate_23(updated_i_wide);
   assign updated_q = saturate_23(updated_q_wide);
 
   always_ff @(posedge pass_clk) begin
     updated_coefficient <= {updated_q, updated_i};
     updated_previous <= updated_coefficient;
-    new_aligned <= new_coefficient;
+    new_delayed <= new_aligned;
   end
 
-  // Pick the set for the estimate, 17 + k
+  // Pick the set for the estimate, 18 + k
   always_ff @(posedge pass_clk) begin
     if (swap) begin
-      use_coefficient <= new_aligned;
+      use_coefficient <= new_delayed;
     end else begin
       use_coefficient <= updated_coefficient;
     end
   end
 
-  // Write back at 18 + k
+  // Write back at 19 + k
   always_ff @(posedge pass_clk) begin
     if (rst) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= stage_valid[5];
+      write_enable <= stage_valid[6];
     end
   end
 
   always_ff @(posedge pass_clk) begin
-    write_address <= stage_index[5];
+    write_address <= stage_index[6];
   end
 
   // Copy the store control one cycle after the hop controller
@@ -338,7 +370,7 @@ module mac_lane (
     odd_address <= store_odd_address;
   end
 
-  // Pack pair j of coefficients 2j and 2j + 1, written at 18 + 2j
+  // Pack pair j of coefficients 2j and 2j + 1, written at 19 + 2j
   assign store_write_data = {18'd0, updated_coefficient, 18'd0, updated_previous};
 
   ram_store u_store_even (
@@ -385,7 +417,7 @@ module mac_lane (
   assign new_i = regressor_new[15:0];
   assign new_q = regressor_new[31:16];
 
-  // Multiply c by u(n + 1) in carry-save form, 18 + k
+  // Multiply c by u(n + 1) in carry-save form, 19 + k
   // The subtracted product cq uq is formed as cq (~uq) + cq.
   carry_save_multiplier #(
     .WIDTH(46)
@@ -442,7 +474,7 @@ module mac_lane (
     end
   end
 
-  // Accumulate Pi = ci ui - cq uq and Pq = ci uq + cq ui in carry-save form, 19 + k
+  // Accumulate Pi = ci ui - cq uq and Pq = ci uq + cq ui in carry-save form, 20 + k
   assign estimate_i_terms[3:0] = estimate_i_products;
   assign estimate_i_terms[4] = accumulate_first ? '0 : partial_i_sum;
   assign estimate_i_terms[5] = accumulate_first ? '0 : partial_i_carry;
