@@ -122,8 +122,10 @@ Reference ports           ignored until the first type-0 sample is accepted
 
 The minimum length covers one ``div_sync`` interval (64 cycles) with a
 margin for its capture, the three ``clk_div4`` edges that the slowest
-synchronizer needs, and the longest pipeline flush. Every pipeline register
-is cleared by one edge of its clock while reset is asserted.
+synchronizer needs, and the longest pipeline flush. Every control register
+is cleared by one edge of its clock while reset is asserted. Datapath
+pipeline registers are not reset, and no result reads one before the pass
+that writes it.
 
 What a reset leaves:
 
@@ -181,8 +183,8 @@ Core cycle  Step
 12 to 35    24 coefficient reads per lane, one per cycle
 36 to 46    pipeline drain, last write-back and accumulation
 40 to 43    word w(n-2) leaves the front end and is written to the delay RAM
-47 to 49    lane sum, rounding, estimate y(n) held in ``clk_core``
-14 to 60    regressor energy E(n) and the normalized step for g(n)
+45 to 49    lane sum, rounding, estimate y(n) held in ``clk_core``
+7 to 55     regressor energy E(n) and the normalized step for g(n)
 52          y(n) captured in ``clk_div4``
 64          sample n at the west pins
 68          sample n captured, it uses y(n)
