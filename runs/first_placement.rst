@@ -10,12 +10,12 @@ only a typical view.
 Runs
 ----
 
-=========================  ==========  ==========  ========  ===========  ========  ======  ==========
-RTL                        Stage       WNS (ps)    TNS (ns)  Hold         Overflow  DRC     Area (um2)
-=========================  ==========  ==========  ========  ===========  ========  ======  ==========
-2667654 with local edits   placement   -427.3      -132.2    not checked  0         not run 19,910
-0f9b199                    placement   -64.5       -0.38     not checked  0         not run 18,958
-=========================  ==========  ==========  ========  ===========  ========  ======  ==========
+========================  =========  ========  ========  =======  ========  =======  ==========
+RTL                       Stage      WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Area (um2)
+========================  =========  ========  ========  =======  ========  =======  ==========
+2667654 with local edits  placement  -427.3    -132.2    not run  0         not run  19,910
+0f9b199                   placement  -64.5     -0.38     not run  0         not run  18,958
+========================  =========  ========  ========  =======  ========  =======  ==========
 
 Area is cells, taps and macros after detailed placement. Overflow is from a
 global route of the placed design.
