@@ -61,8 +61,14 @@ module basis_unit #(
   logic [31:0]               scale_q_carry [2];
   logic [31:0]               scale_i_vectors [2][2];
   logic [31:0]               scale_q_vectors [2][2];
-  logic [31:0]               scaled_i [2];
-  logic [31:0]               scaled_q [2];
+  logic [15:0]               scaled_i [2];
+  logic [15:0]               scaled_q [2];
+  logic [15:0]               scaled_i_low [2];
+  logic [15:0]               scaled_q_low [2];
+  logic [15:0]               scaled_i_plain [2];
+  logic [15:0]               scaled_q_plain [2];
+  logic [15:0]               scaled_i_raised [2];
+  logic [15:0]               scaled_q_raised [2];
   logic [31:0]               third [2];
   logic [31:0]               fifth [2];
   logic [31:0]               terms [GROUPS];
@@ -263,16 +269,24 @@ module basis_unit #(
     // Add and shift the product right by 15
     // With p at most 2^15 the shifted product always fits in 16 bits, so the
     // saturation of t3 and t5 never acts and is left out.
-    assign scaled_i[chain] = scale_i_vectors[chain][0] + scale_i_vectors[chain][1];
-    assign scaled_q[chain] = scale_q_vectors[chain][0] + scale_q_vectors[chain][1];
+    // Select the upper half by the carry out of the lower 15 bits, so that
+    // no carry ripples through all 31 bits in one cycle.
+    assign scaled_i_low[chain] = {1'b0, scale_i_vectors[chain][0][14:0]} + {1'b0, scale_i_vectors[chain][1][14:0]};
+    assign scaled_q_low[chain] = {1'b0, scale_q_vectors[chain][0][14:0]} + {1'b0, scale_q_vectors[chain][1][14:0]};
+    assign scaled_i_plain[chain] = scale_i_vectors[chain][0][30:15] + scale_i_vectors[chain][1][30:15];
+    assign scaled_q_plain[chain] = scale_q_vectors[chain][0][30:15] + scale_q_vectors[chain][1][30:15];
+    assign scaled_i_raised[chain] = scale_i_vectors[chain][0][30:15] + scale_i_vectors[chain][1][30:15] + 16'd1;
+    assign scaled_q_raised[chain] = scale_q_vectors[chain][0][30:15] + scale_q_vectors[chain][1][30:15] + 16'd1;
+    assign scaled_i[chain] = scaled_i_low[chain][15] ? scaled_i_raised[chain] : scaled_i_plain[chain];
+    assign scaled_q[chain] = scaled_q_low[chain][15] ? scaled_q_raised[chain] : scaled_q_plain[chain];
 
     // Hold t3 from 8 and t5 from 10
     always_ff @(posedge work_clk) begin
       if (cycle == 6'd7) begin
-        third[chain] <= {scaled_q[chain][30:15], scaled_i[chain][30:15]};
+        third[chain] <= {scaled_q[chain], scaled_i[chain]};
       end
       if (cycle == 6'd9) begin
-        fifth[chain] <= {scaled_q[chain][30:15], scaled_i[chain][30:15]};
+        fifth[chain] <= {scaled_q[chain], scaled_i[chain]};
       end
     end
 
