@@ -43,6 +43,8 @@ Budget        Value         Counted from
 ``rx_*``      input 2.0 ns  mean ``clk_div4`` arrival at the registers
 ``div_sync``  input 0.4 ns  mean ``clk_core`` arrival at the registers
 ``clean_*``   output 1.6 ns mean ``clk_div4`` arrival at the registers
+``scan_in``   input 3.0 ns  mean ``scan_clk`` arrival, shift mode
+``scan_out``  output 3.0 ns mean ``scan_clk`` arrival, shift mode
 ============  ============  ===========================================
 
 Divider sync

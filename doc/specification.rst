@@ -517,7 +517,11 @@ after scan insertion and before the clock tree, with the long side
 east-west at about 2:1. The estimate of 6,900 um2 of cells and 6,056 um2
 of macros (4 x 16.72 x 84.0 + 2 x 6.08 x 16.8 + 8.36 x 28.0) gives
 12,956 um2, and 12,956 / 0.54 = 23,990 um2, a core of about 220 x 110 um.
-The flow resizes the core from the cell area of the first synthesis.
+The flow resizes the core from the cell area of the first synthesis. The
+full-size synthesis gave about 93,000 cells and 18,100 um2 at ``LANES`` =
+2, so the core is 265.5 x 133.9 um (35,550 um2) and the placed design fills
+53.3% of it (run ``place-2`` in ``runs/``). ``LANES`` = 3 synthesized to
+about 117,000 cells, so 2 lanes stay nearest to the planned size.
 
 The data flows west to east. The front ends take the west third beside the
 ``ref_`` pins, so the 48-bit 500 MHz bus stays short. The delay RAM sits at

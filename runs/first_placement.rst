@@ -15,6 +15,7 @@ RTL                       Stage      WNS (ps)  TNS (ns)  Hold     Overflow  DRC 
 ========================  =========  ========  ========  =======  ========  =======  ==========
 2667654 with local edits  placement  -427.3    -132.2    not run  0         not run  19,910
 0f9b199                   placement  -64.5     -0.38     not run  0         not run  18,958
+4a54c93                   placement  +18.4     0.00      not run  not run   not run  18,951
 ========================  =========  ========  ========  =======  ========  =======  ==========
 
 Area is cells, taps and macros after detailed placement. Overflow is from a
@@ -35,6 +36,24 @@ across registers. At the second placement 13 endpoints fail, all in the basis
 unit, 27 to 28 cells from ``scale_i_vectors`` and ``scale_q_vectors`` into
 ``third`` and ``fifth``. Both divided clocks pass with over 500 ps to spare.
 The scan flip-flop costs 32 ps of setup time against 16 ps for the plain one.
+
+Carry-select scaler add
+-----------------------
+
+The 13 failing endpoints all end a 31-bit carry-propagate add behind the
+scaler's carry-save product, which the synthesized netlist maps as a ripple
+chain of 20 MAJ cells::
+
+    -64.47 ps  u_basis.scale_i_vectors[1][7]/QN -> u_basis.third[0][47]/D
+               (1002.7 ps arrival against 938.3 ps required)
+
+The add is now split at bit 15, and the carry out of the low half selects
+between the two sums of the upper half. At the third placement (commit
+4a54c93) every clock meets timing at SS, with ``clk_core`` at +18.4 ps
+(``u_basis.error_vectors`` into ``u_basis.scaled_error_i``), ``clk_div2`` at
++422.9 ps and ``clk_div4`` at +687.0 ps. The picture of this run is
+``place-2.png``. The floorplan check passes on it (utilization 53.3%, core
+265.5 x 133.9 um). Its global route was not run.
 
 Size and density
 ----------------
@@ -60,6 +79,8 @@ Not yet checked
 
 Hold, the clock tree, routing, DRC and the shift mode were not run.
 ``signoff run --early`` passes the lock, placement, constrained and
-exceptions checks, and fails the sdc check only on the shift-mode budgets of
-``scan_in`` and ``scan_out``, which the sign-off configuration does not yet
-state.
+exceptions checks, and on the second placement it failed the sdc check only
+on the shift-mode budgets of ``scan_in`` and ``scan_out``. With those
+budgets stated in the sign-off configuration (3.0 ns against ``scan_clk``),
+the early run on the third placement passes lock, placement, sdc,
+constrained and exceptions, with 40,903 timed endpoints.

@@ -52,3 +52,14 @@ reason = "in test mode the reset synchronizers pass rst_n straight through, and 
 [[mutants.keep]]
 module = "clock_divider"
 reason = "its count updates with a blocking assignment so that the divided clocks rise before any root register takes its new value, as in silicon; read without that, the divided domains capture the root's next value"
+
+# Scan ports in shift, budgets of the interface description
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
