@@ -29,8 +29,9 @@ Findings on the plan
      - ``clk_div2`` is the inverted bit 0 and ``clk_div4`` is bit 1, so
        every ``clk_div4`` rising edge is a ``clk_div2`` and ``clk_core``
        rising edge, as the generated clocks in the SDC assume.
-     - RTL and SDC now. The 20-reset simulation checks the common edge
-       after every reset (not yet written).
+     - ``tests/reset20/run.sh`` checks after each of 20 resets that both
+       divided clocks rise on the same core edge (passes at 23721f0). The
+       SDC defines the generated clocks with these edges.
    * - R2
      - The divider count is never reset, and holding or adding to an
        unknown value stays unknown, so in a four-state simulation both
@@ -39,7 +40,8 @@ Findings on the plan
      - A ``div_sync`` pulse loads the count outright while the
        ``clk_core`` reset is asserted. After release a pulse only compares
        and holds.
-     - Four-state reset simulation in Icarus (not yet written).
+     - ``tests/fourstate/run.sh``, Icarus, no unknown on 143 control
+       signals after reset (passes at 23721f0).
    * - R3
      - ``div_sync`` captured by the divider flip-flops beside the clock pin
        arrives about 250 ps before the mean clock arrival, outside the
@@ -47,8 +49,8 @@ Findings on the plan
      - high
      - ``div_sync`` is first captured by a flip-flop on the balanced
        ``clk_core`` tree, and the divider acts one cycle later.
-     - ``signoff run`` timing and clocks, both modes, every corner (after
-       routing).
+     - ``signoff run`` timing and clocks, both modes, every corner. Not
+       run yet, because the block is not routed.
    * - R4
      - Reset leaves the active RAM and the delay RAM in use. A gate
        simulation from random memories reads random coefficients and
@@ -59,9 +61,9 @@ Findings on the plan
        first pass loads zeros and saves nothing. The tap lines read zero
        until the delay holds words written since the reset.
      - Bench run ``test=reset``: reset in mid-traffic, an access in the
-       first cycle after release, then a hop to group 0. Gate simulation
-       from random starts and all ones in ``signoff run`` (after
-       synthesis).
+       first cycle after release, then a hop to group 0 (passes). Gate
+       simulation from random starts and all ones in ``signoff run`` has
+       not run yet.
    * - R5
      - The decimation phase follows the release of the ``clk_div2`` reset
        synchronizer, which has no fixed relation to the receive slot, so
@@ -72,8 +74,9 @@ Findings on the plan
        core cycle of its slot, so every delay-RAM write lands at a fixed
        cycle. The specification gives the delay range (0 to 63) exactly and
        the outcome where write and read meet.
-     - Bench run ``test=delay`` at D = 0 and D = 63 against the model, and
-       the 20-reset simulation (not yet written).
+     - Bench run ``test=delay`` at D = 0 and D = 63 against the model
+       (passes), and ``tests/reset20/run.sh``, which compares the cleaned
+       samples with the model after every reset (passes).
    * - R6
      - The east half is too dense. Each lane's region as drawn is about
        1,870 um2 for about 1,520 um2 of cells, and the east half holds 58%
@@ -82,8 +85,9 @@ Findings on the plan
      - The store pairs are separated, the east pair flush with the east
        edge, each lane has about 1,900 um2 of free rows, and the active
        RAMs sit below the channel mouths.
-     - First placement: local density and congestion map of the east
-       half, recorded in ``runs/``.
+     - ``runs/first_placement.rst``: the east half reads 40.1% in its
+       free rows against 46.9% in the west, and the global route of the
+       second placement has no overflow.
    * - R7
      - In the pass after a hop the plan applied no update, so the error of
        that sample reached neither coefficient set.
@@ -93,7 +97,7 @@ Findings on the plan
        through the update multiplier to the store.
      - Bench run ``test=hops``: the cleaned samples after a hop and after
        a return to the saved group match the model, whose saved set is the
-       updated one.
+       updated one (passes).
 
 Cases from a second reading
 ---------------------------
@@ -118,7 +122,8 @@ Cases from a second reading
        words made wholly with the new NCO word leave the delay. The update
        adds nothing while the regressors are zero, so the restored set is
        kept.
-     - Bench run ``test=nco``: NCO change at D = 40 against the model.
+     - Bench run ``test=nco``: NCO change at D = 40 against the model
+       (passes).
    * - S2
      - The NCO phase at a hop was not defined. If the receiver's mixer and
        the reference NCO differ in where they restart their phase, a
@@ -130,4 +135,5 @@ Cases from a second reading
        must restart its phase at the start of the same slot. The rule is in
        the specification and the integration notes.
      - Bench run ``test=hops``: a return to a saved channel, with leakage
-       made by a receiver model that follows the rule, cancels at once.
+       made by a receiver model that follows the rule, cancels at once
+       (passes). The rule binds the radio, so the top level must keep it.
