@@ -34,7 +34,7 @@ $(WORK)/stamps/place.hash: $(WORK)/2_floorplan.odb
 # Record the hash of a stage's inputs, touching the stamp only when it changes
 $(WORK)/stamps/%.hash: FORCE
 	@mkdir -p $(@D)
-	@(echo '$(DONT_USE)'; sha256sum $($*_inputs)) | sha256sum > $@.new
+	@(echo '$(DONT_USE)'; sha256sum $($*_inputs) | cut -c1-64) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # Synthesis
