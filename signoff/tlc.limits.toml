@@ -86,3 +86,8 @@ max = 64
 [[goal]]
 figure = "bench_latency_div4_cycles"
 max = 4
+
+# Outline at RTL freeze: 54% utilization of a 2:1 core, with its margin
+[[goal]]
+figure = "die_area_um2"
+max = 37400
