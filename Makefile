@@ -6,8 +6,9 @@ WORK ?= $(CURDIR)/build/tlc
 DESIGN_JSON ?= $(CURDIR)/design.json
 
 # The platform sets its own list of cells to avoid, so the flip-flop without
-# a scan twin is barred here, on the command line of ORFS.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# a scan twin is barred here, on the command line of ORFS. SLVT cells are
+# barred too, because only the clock tree script takes them.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tlc/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DONT_USE_CELLS='$(DONT_USE)'
@@ -32,7 +33,7 @@ floorplan_inputs = $(WORK)/1_synth.v constraints/tlc_func.sdc flow/tlc/config.mk
 place_inputs = $(WORK)/2_floorplan.odb flow/tlc/config.mk flow/tlc/place.tcl flow/lib/scan_stitch.tcl \
 	flow/tlc/resize_pre.tcl flow/tlc/resize_post.tcl
 cts_inputs = $(WORK)/3_place.odb flow/tlc/config.mk flow/tlc/late.mk constraints/tlc_func.sdc \
-	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl
+	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl
 grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl
 route_inputs = $(WORK)/5_1_grt.odb flow/tlc/config.mk flow/tlc/late.mk
 final_inputs = $(WORK)/5_route.odb flow/tlc/config.mk flow/tlc/late.mk

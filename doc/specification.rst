@@ -546,37 +546,47 @@ Clock tree
 At every corner the insertion delay must be at most 350 ps to ``clk_core``
 sinks and 420 ps to divided sinks, and the skew at most 80 ps within each
 domain and between launch and capture on every cross-domain path. The
-sinks are the register and SRAM clock pins. The five divider flip-flops
-form the clock generator and are not counted as ``clk_core`` sinks. The
-project's clock report (``tests/clock_report``) measures these figures on
-the routed database at SS, TT and FF.
+sinks are the register and SRAM clock pins. The four count and phase
+flip-flops of the divider form the clock generator and are not counted as
+``clk_core`` sinks. The ``div_sync`` register is an ordinary ``clk_core``
+sink. The project's clock report (``tests/clock_report``) measures these
+figures on the routed database at SS, TT and FF.
 
-The tree builder runs with BUFx12 buffers only and leaf clusters of up to
-30 sinks within 60 um. Its wires are estimated on M5, because the global
-router keeps the clock nets on M4 to M7. Two scripts around it shape the
-trees (``flow/tlc/clock_pre.tcl`` and ``flow/tlc/clock_post.tcl``):
+The tree builder runs with BUFx12 buffers and leaf clusters of up to 20
+sinks within 45 um. The global router keeps the clock nets on M6 and M7,
+which have about 40% less resistance than M4 and M5, and the builder and
+the repair after it estimate the clock wires on those layers. Two scripts
+around the builder shape the trees (``flow/tlc/clock_pre.tcl`` and
+``flow/tlc/clock_post.tcl``):
 
-- The divider flip-flops and the three clock multiplexers are placed FIRM
-  in the first row beside the ``clk_core`` pin, before the builder runs.
-- The divider's clock pins move from their leaf to the root net, so that
-  the divided trees start about one tree earlier than the ``clk_core``
-  registers. The root multiplexer then drives two BUFx16f buffers beside it,
-  one for the divider and one for the ``clk_core`` tree.
+- The divider's count and phase flip-flops and the three clock
+  multiplexers are placed FIRM in the first row beside the ``clk_core``
+  pin, before the builder runs.
+- The clock pins of those flip-flops move from their leaf to the root net,
+  so that the divided trees start about one tree earlier than the
+  ``clk_core`` registers. The root multiplexer then drives two BUFx16f
+  buffers beside it, one for the divider and one for the ``clk_core`` tree.
 - On the way from each ``count`` flip-flop to its multiplexer, every net
   keeps only the next stage, and its other loads move behind a buffer. Each
   divided-clock multiplexer drives one BUFx16f, which takes the long wire
   to its tree.
 - The SRAM clock pins are taken off their nets before the builder runs,
   because it would put them on a macro tree of their own. Afterwards each
-  SRAM gets a copy of the leaf buffer nearest to its pins, placed beside
-  them and driven from that leaf's own input net, so it is clocked like the
-  registers around it.
-- Buffers go in at the root of the earliest tree until the mean register
-  clock arrivals of the three domains at SS lie within 40 ps of the latest.
-  The means are measured in a session with the SS Liberty alone
-  (``flow/lib/measure_trees.tcl``), because with several corners loaded
-  the timer gives a divided clock the slow latency up to its divider at
-  every corner.
+  SRAM gets a BUFx16f beside its pins, driven from the net two levels above
+  the nearest register leaf. The wire to the macro edge and the pins' load
+  cost that buffer about one level more than a leaf.
+- Every buffer that drives a clock net, the clock gates and the divider's
+  cells are swapped to their SLVT twins. That cuts the insertion delay by
+  about a sixth. Synthesis and repair never pick SLVT cells themselves.
+- The trees are not padded to each other, so ``clk_core`` keeps its own
+  depth. The divided trees end about 70 ps later, because of the divider.
+  The ``clk_core`` registers on cross-domain paths are clocked later
+  instead. A delay buffer goes in front of them, net by net, until their
+  mean clock arrival at SS lies within 40 ps of the divided registers that
+  they exchange data with, and never past 330 ps. The arrivals are measured
+  in a session with the SS Liberty alone (``flow/lib/measure_trees.tcl``),
+  because with several corners loaded the timer gives a divided clock the
+  slow latency up to its divider at every corner.
 
 The timing is then repaired with the constraints read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean
@@ -597,9 +607,9 @@ Scan
 
 All flip-flops but the reset synchronizers and the five divider flip-flops
 are scan flip-flops, stitched by location into 8 chains of about equal
-length. The divider runs on the root net ahead of the trees, so a chain
-through it would need a tree's delay of hold buffers, and test mode bypasses
-it anyway. No chain crosses a clock
+length. Four of the divider flip-flops run on the root net ahead of the
+trees, so a chain through them would need a tree's delay of hold buffers,
+and test mode bypasses the divider anyway. No chain crosses a clock
 domain, so no lockup latch is needed. In shift mode ``test_mode`` and
 ``scan_en`` are 1 and every flip-flop runs on ``scan_clk``. The chains
 invert through ``SDFHx1``, whose only output is QN.

@@ -72,14 +72,15 @@ proc tlc_leaf_nets {net} {
 }
 
 # Divider on the root net
-# The divider flip-flops and the test inputs of the two divided-clock
+# The count and phase flip-flops and the test inputs of the two divided-clock
 # multiplexers move from the leaf that the builder gave them to the root net
 # itself, so that the divided trees start about one tree earlier than the
-# registers of the root, and can be balanced against them below.
+# registers of the root. The div_sync register stays on its leaf.
 set root_net [[[$block findInst u_clocks.u_root_mux.u_cell] findITerm Y] getNet]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match u_clocks.* [$inst getName]]} continue
+  if {[string match u_clocks.sync_captured* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master] || [string match DFF* $master]} {
     set iterm [$inst findITerm CLK]
@@ -92,8 +93,8 @@ foreach inst [$block getInsts] {
   $iterm connect $root_net
   incr moved
 }
-if {$moved != 7} {
-  utl::error FLW 960 "Moved $moved divider clock pins to the root net, not the five flip-flops and two multiplexers."
+if {$moved != 6} {
+  utl::error FLW 960 "Moved $moved divider clock pins to the root net, not the four flip-flops and two multiplexers."
 }
 utl::info FLW 961 "Moved $moved divider clock pins to the root net [$root_net getName]."
 
@@ -162,9 +163,11 @@ foreach mux {u_div2_mux u_div4_mux} {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, driven from the
-# net one level above the leaf nearest to it, so that it is clocked with
-# the registers around it, one buffer level down like them.
+# Each SRAM gets two buffers of its own. A BUFx16f beside its clock pins
+# drives their load, and a BUFx12 beside the buffer one level above the
+# nearest register leaf takes the long wire to it from that buffer's input
+# net. The long wire then loads neither the tree nor the SRAM pins, and the
+# SRAM is clocked about as late as the registers around it.
 set sram_loads [dict create]
 foreach entry $::tlc_macro_clocks {
   lassign $entry inst_name pin_name net_name
@@ -201,8 +204,16 @@ dict for {key pin_names} $sram_loads {
     }
   }
 
-  # Drive the pins from a twin of that buffer outside the macro edge
-  set parent [[$best findITerm A] getNet]
+  # Find the buffer one level above that leaf
+  set near $best
+  set feed [[$best findITerm A] getNet]
+  set above [tlc_driver $feed]
+  if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+    set near [$above getInst]
+    set feed [[$near findITerm A] getNet]
+  }
+
+  # Drive the pins from the macro edge, and that buffer from beside the tree
   set macro_box [$inst getBBox]
   set dbu [$block getDbUnitsPerMicron]
   if {$px - [$macro_box xMin] < [$macro_box xMax] - $px} {
@@ -214,21 +225,83 @@ dict for {key pin_names} $sram_loads {
   set loads {}
   foreach pin_name $pin_names {
     set iterm [$inst findITerm $pin_name]
-    $iterm connect $parent
+    $iterm connect $feed
     lappend loads $iterm
   }
-  tlc_split $parent $loads [[$best getMaster] getName] $buffer_name $bx $py
-  utl::info FLW 964 [format "Clocked %s from %s beside its pins, %.1f um from the leaf buffer %s." \
-    $inst_name [$parent getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  set pin_buffer [tlc_split $feed $loads BUFx16f_ASAP7_75t_L $buffer_name $bx $py]
+  lassign [$near getLocation] nx ny
+  tlc_split $feed [list [$pin_buffer findITerm A]] BUFx12_ASAP7_75t_L ${buffer_name}_feed $nx [expr {$ny + $row_height}]
+  utl::info FLW 964 [format "Clocked %s from %s beside %s, %.1f um from the nearest leaf buffer %s." \
+    $inst_name [$feed getName] [$near getName] [expr {$best_distance / double($dbu)}] [$best getName]]
 }
+
+# Swap the clock cells to SLVT
+# Every buffer that drives a clock net, the clock gates and the divider's
+# cells take their SLVT twin, which cuts the insertion delay by about a
+# sixth. The Makefile bars SLVT cells from synthesis and repair, so these
+# are the only ones.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master]} continue
+  set clock_cell [expr {[string match ICG* $master] || [string match u_clocks.* [$inst getName]]}]
+  if {[string match BUF* $master]} {
+    set out [tlc_output $inst]
+    if {$out ne "NULL" && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell} continue
+  set twin [$db findMaster [string range $master 0 end-1]SL]
+  if {$twin eq "NULL"} {
+    utl::error FLW 966 "No SLVT twin of $master for [$inst getName]."
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+utl::info FLW 967 "Swapped $swapped clock cells to SLVT."
 
 # Connect the new buffers' supplies
 global_connect
 
-# Balance the trees
-# Each domain's mean register clock arrival at the slow corner is measured,
-# and buffers go in at the root of the earlier trees until every mean lies
-# within one buffer delay of the latest.
+# Upsize the drivers of slow clock pins
+# A leaf or branch whose sinks see more than 45 ps of slew at SS takes the
+# next buffer size, which keeps the routed clock slew under 60 ps at TT.
+estimate_parasitics -placement
+set upsized 0
+set clock_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match BUF*_SL $master]} {
+    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    lappend clock_pins [get_pins [$inst getName]/$input]
+  }
+}
+foreach entry $::tlc_macro_clocks {
+  lassign $entry inst_name pin_name
+  lappend clock_pins [get_pins $inst_name/$pin_name]
+}
+set slow_drivers [dict create]
+foreach pin $clock_pins {
+  if {[get_property $pin slew_max] <= 45.0} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells $name]
+  switch [get_property $cell ref_name] {
+    BUFx12_ASAP7_75t_SL { set bigger BUFx16f_ASAP7_75t_SL }
+    BUFx16f_ASAP7_75t_SL { set bigger BUFx24_ASAP7_75t_SL }
+    default continue
+  }
+  replace_cell $cell $bigger
+  incr upsized
+}
+utl::info FLW 968 "Upsized $upsized clock buffers that gave their sinks more than 45 ps of slew at SS."
+
+# Delay the crossing registers
 source $::env(FLOW_LIBRARY)/lib/balance_trees.tcl
 
 # Timing repair with the built tree

@@ -4,16 +4,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Tree wire estimate
-# The trees are routed on M4 to M7 (route_pre.tcl), so the builder and the
-# repair after it estimate them on M5 rather than on the platform's mean
+# The trees are routed on M6 and M7 (route_pre.tcl), so the builder and the
+# repair after it estimate them there rather than on the platform's mean
 # clock wire of 51 ohm/um.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M6 M7}
 
 # Divider beside the clock pin
-# The root multiplexer, the divider flip-flops and the two test multiplexers
-# stand in the first row inside the core from clk_core, so that the divided
-# clocks start from the root net with short wires. They are FIRM, because
-# the tree builder would move the multiplexers to the middle of their sinks.
+# The root multiplexer, the divider's count and phase flip-flops and the two
+# test multiplexers stand in the first row inside the core from clk_core, so
+# that the divided clocks start from the root net with short wires. They are
+# FIRM, because the tree builder would move the multiplexers to the middle
+# of their sinks. The div_sync register stays where placement put it, as a
+# sink of the clk_core register tree.
 set pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set pin_box [$pin getBBox]
 set core [$block getCoreArea]
@@ -30,14 +32,15 @@ set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match u_clocks.* [$inst getName]]} continue
+  if {[string match u_clocks.sync_captured* [$inst getName]]} continue
   $inst setOrient $orientation
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth]}]
   incr moved
 }
-if {$moved != 8} {
-  utl::error FLW 950 "Found $moved divider cells under u_clocks, not five flip-flops and three multiplexers."
+if {$moved != 7} {
+  utl::error FLW 950 "Found $moved divider cells under u_clocks, not four flip-flops and three multiplexers."
 }
 utl::info FLW 951 "Placed $moved divider cells beside clk_core."
 

@@ -4,13 +4,13 @@
 
 # Clock trees
 # The builder takes BUFx12 only, which keeps the levels alike across the
-# three trees. A BUFx12 leaf drives 30 flip-flops within 60 um in about
-# 45 ps at SS, which saves a level against the default clusters. The hooks
-# place the divider, take the SRAM clock pins off the macro tree, balance
-# the trees and repair timing with the tree built.
+# three trees. Leaves of 20 flip-flops within 45 um keep the clock slew
+# under 60 ps at TT once routed. The hooks place the divider, take the SRAM
+# clock pins off the macro tree, swap the clock cells to SLVT, delay the
+# crossing registers and repair timing with the tree built.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 45
 export PRE_CTS_TCL = $(FLOW_LIBRARY)/tlc/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_LIBRARY)/tlc/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,7 +1,7 @@
 # Canceller placement repair, after the resizer
 
-# Hold the scan enable again
-set_case_analysis 0 [get_ports scan_en]
+# Hold the test inputs again
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Stop on an unbuffered scan enable
 set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]

@@ -77,11 +77,13 @@ if {[dict size $generators] == 0} {
 }
 
 # Count the rest of the divider with them
-# Its phase and sync flip-flops share the root net with the count, ahead of
-# the clk_core tree, as the specification's Clock tree section places them.
+# Its phase flip-flops share the root net with the count, ahead of the
+# clk_core tree, as the specification's Clock tree section places them. The
+# div_sync register is a clk_core sink on the register tree.
 foreach pin [all_registers -clock_pins] {
-  if {[string match u_clocks.* [get_full_name $pin]]} {
-    dict set generators [get_full_name $pin] 1
+  set name [get_full_name $pin]
+  if {[string match u_clocks.* $name] && ![string match u_clocks.sync_captured* $name]} {
+    dict set generators $name 1
   }
 }
 
