@@ -141,7 +141,7 @@ check-final: $(WORK)/6_final.odb $(FLOW_SETTINGS)
 # Full sign-off from a clean checkout
 # The command's own run comes first. Each project script then runs, and the
 # target fails at the end if any of them failed.
-OWN_CHECKS = "tests/scan_shift/run.sh --full" tests/clock_report/run.sh tests/slvt_share/run.sh \
+OWN_CHECKS = "tests/scan_shift/run.sh --full" tests/scan_capture/run.sh tests/clock_report/run.sh tests/slvt_share/run.sh \
 	tests/fourstate/run.sh tests/reset20/run.sh
 signoff: $(WORK)/6_final.odb
 	signoff run signoff/tlc.toml --out build/signoff/tlc -j 4; \

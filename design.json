@@ -57,7 +57,8 @@
       "+test=delay",
       "+test=nco",
       "+test=fullscale",
-      "+test=step"
+      "+test=step",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -138,6 +138,27 @@ pins, with ``clean_i`` and ``clean_q`` holding clean(n). Between samples
 ``clean_valid`` is low and ``clean_i`` and ``clean_q`` hold their last
 value.
 
+Test mode
+---------
+
+While ``test_mode`` is high, ``scan_clk`` clocks every register in place of
+``clk_core`` and both divided clocks, every clock gate is open, and the
+reset synchronizers pass ``rst_n`` straight through. With ``scan_en`` high
+the flip-flops shift their chains. With ``scan_en`` low every register takes
+its functional next value at each rising edge of ``scan_clk``, and
+``rst_n`` acts at that edge. An edge with ``rst_n`` low resets all three
+domains, and the first edge after ``rst_n`` rises already runs them.
+
+The east pins then follow the rules of functional mode with one
+``clk_div4`` cycle per ``scan_clk`` cycle. The first RX word that the block
+can accept after a reset is the one at the pins at the first edge after
+``rst_n`` rises, a slot is 16 ``scan_clk`` cycles, and each accepted sample
+gives its cleaned sample in the second ``scan_clk`` cycle after the one in
+which it stood at the pins, equal to the RX sample while the block is
+disabled. Cleaned values
+that depend on the estimate are not defined in test mode, because the core
+and the divided domains run at one rate there.
+
 Where requests meet
 -------------------
 

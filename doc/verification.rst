@@ -63,7 +63,7 @@ the same edge and the second at the next ``clk_div2`` edge, each a quarter
 of a core cycle after the edge. It drives ``rst_n`` from the line's level,
 half a core cycle after the core edge that the line names, so ``rst_n``
 never changes near a clock edge. ``scan_clk``, ``scan_en``, ``test_mode``
-and ``scan_in`` stay at 0.
+and ``scan_in`` stay at 0 in every run but testmode.
 
 =========  ============  =====================================================
 Bits       Field         Use
@@ -170,7 +170,7 @@ Run                    What it covers                                  Finding o
 ``+test=nco``          reference delay 40, a hop with a new NCO word,  S1, change of delay or NCO word while
                        and the same NCO word written again             running
 ``+test=fullscale``    full-scale references and RX, coefficients      saturation of c, y and the cleaned
-                       saturating high and low, a frozen set that      sample, disabled output 4 rx
+                       saturating high and low, a frozen set that      sample, disabled output = rx
                        saturates the estimate and the output, and
                        full-scale RX while disabled
 ``+test=step``         a tone on the channel at full scale, clipped    fifth-order terms t5 of both chains,
@@ -179,6 +179,14 @@ Run                    What it covers                                  Finding o
                        noise at step 24 and at step 4, the reference   the delay, step size word in the last
                        delay rewritten at step 4, and a step size      cycle of a packet
                        word alone in the cycle before a sample
+``+test=testmode``     test mode with ``scan_en`` low on ``scan_clk``  test mode in the interface
+                       alone: 4 edges in reset, release with a sample  description, reset synchronizer
+                       at the first edge, 10 slots with configuration  bypass at the east pins
+                       words and the block disabled, a missing and an
+                       off-grid sample, and a reset of one edge just
+                       as a cleaned sample is due. It has no case
+                       files, because its cleaned samples equal the
+                       RX samples
 =====================  ==============================================  ======================================
 
 The generator asserts that each case does what it claims. The hops case
@@ -273,10 +281,11 @@ Gate-level runs and coverage have not been run yet.
 Mutants
 ~~~~~~~
 
-``signoff run signoff/tlc.toml --only mutants`` on the same commit catches
-27 of the 30 mutants drawn over all modules (90%, at least 85 needed) and
-17 of the 20 in control logic (85%, at least 70 needed). The step run was
-added for three survivors of an earlier draw:
+``signoff run signoff/tlc.toml --only mutants`` on commit ``3d9b65d`` with
+the testmode run added catches 26 of the 30 mutants drawn over all modules
+(87%, at least 85 needed) and 17 of the 20 in control logic (85%, at least
+70 needed). The draw and every verdict are the same without the testmode
+run. The step run was added for three survivors of an earlier draw:
 
 * the squarer of chain A loaded with t5 in every cycle but the three load
   cycles, which leaves t5 of chain A at zero,
@@ -286,16 +295,29 @@ added for three survivors of an earlier draw:
   the energy of the word before v to E for T slots after a restart of the
   delay.
 
-The step run failed on all three in that draw. The draw on this commit
-holds the first two and a bit of the adder tree in the scaler of chain A,
-and the step run is the only run that catches these three.
+The step run failed on all three in that draw. In the present draw the
+sign-off names it as the failing run of four mutants, among them the
+squarer load and the step size taken at every edge.
 
-The six survivors below change no pin behaviour that the specification
-defines, so no test is written for them.
+The testmode run was added for the two survivors in test mode. It checks
+the test-mode rules of the interface description at the east pins. A copy
+of the RTL with ``test_mode`` tied low in the bypass of the ``clk_div4``
+synchronizer fails it, because the first sample after the release is lost.
+Copies with the same change in the ``clk_div2`` or the ``clk_core``
+synchronizer, or in ``test_mode | scan_en``, pass it, and so both survivors
+of this draw remain. The scan capture simulation of the netlist catches
+both (see below).
+
+Seven mutants survive. The first is a gap in the cases, and the other six
+change no pin behaviour that the specification defines.
 
 ======================================  ===========================================================
-Survivor                                Why no pin shows it
+Survivor                                Why no run shows it
 ======================================  ===========================================================
+valid bit of group 2 cleared in every   A hop back to group 2 after its set was saved would load
+core cycle but cycle 9                  zeros. No run saves group 2 and comes back to it (the hops
+                                        run comes back only to group 15), so a case needs such a
+                                        return.
 bit 15 of p stuck at 0 in the scaler    The mixer output is at most 2895 per part, the CIC output
 of chain A                              at most 4 times that and the halfband output at most 612/512
                                         times the CIC output, so a delayed word part is at most
@@ -307,15 +329,17 @@ synchronizer not cleared by ``rst_n``   ``clk_div2`` edge. The release is unchan
                                         before any read uses it. Only an ``rst_n`` pulse shorter
                                         than one ``clk_div2`` cycle, which the specification
                                         forbids, would show it.
-``test_mode`` stuck at 0 in             It differs only with ``test_mode`` high and ``scan_en`` low.
-``test_mode | scan_en``                 That is neither the functional mode nor scan shift. A
-                                        capture pattern simulation would see it, and the scan
-                                        shift simulation cannot, because it keeps ``scan_en`` high.
-``test_mode`` stuck at 0 in a reset     It differs only in test mode, where the synchronizer then
-synchronizer bypass                     releases two ``scan_clk`` edges late. In shift every
-                                        flip-flop takes its scan input and ignores the reset, and
-                                        the RTL ties ``scan_out`` low, so neither this bench nor
-                                        the scan shift simulation sees it.
+``test_mode`` stuck at 0 in             It differs only in test mode with ``scan_en`` low, where the
+``test_mode | scan_en``                 gated registers then hold while their enable is low. None of
+                                        them reaches the east pins but through the estimate, which
+                                        the interface description leaves undefined in test mode.
+                                        The scan shift simulation keeps ``scan_en`` high.
+``test_mode`` stuck at 0 in the         The ``clk_div2`` domain then leaves reset two ``scan_clk``
+bypass of the ``clk_div2``              edges after ``rst_n`` rises in test mode. It reaches the
+reset synchronizer                      pins only through the front end and the estimate, and the
+                                        front end waits for a start from the core, which comes
+                                        later. In shift every flip-flop takes its scan input and
+                                        the RTL ties ``scan_out`` low.
 halfband step counter not cleared by    A start always comes at core cycle 12 of a slot, when 4 of
 the front-end start                     the 24 steps are left. Those steps multiply the ring and the
                                         older even sample, which the start has cleared, so they add
@@ -333,3 +357,23 @@ clock gate of lane 1 always enabled     The extra edges fall after the pass has 
 
 The matches in the last two rows come from a copy of the RTL with the
 change made by hand and a print of the named signals, which is not kept.
+The copies of the RTL that were run on the testmode run, one for each
+change, are not kept either.
+
+Scan capture
+~~~~~~~~~~~~
+
+The scan capture simulation (``tests/scan_capture``) loads every chain of
+a routed netlist, applies one ``scan_clk`` edge in test mode with
+``scan_en`` low and compares every captured bit with the RTL read by Yosys
+from the same state and inputs. On the routed netlist of commit ``b6fe801``
+(``build/tlc_b6fe801/6_final.v``, 9,891 scan flip-flops in 8 chains) both
+patterns passed with seed 1. All 19,782 captured bits matched, none was
+left undefined by the RTL, and 3 of the 19 clock gates had their enable low
+at the capture with ``rst_n`` high. The run took 8.7 minutes. Its
+self-test failed the netlist with the clock gates' test enable tied to
+``scan_en`` (1,768 captured bits differ) and with every synchronizer
+bypass removed (1,405 bits and both cleaned-sample outputs differ), which
+are the netlist forms of the two survivors above. The routed netlist of
+the present flow (``build/tlc/6_final.v``) was not at hand, so the test has
+not run on it.

@@ -340,6 +340,142 @@ module tlc_tb;
     end
   endtask
 
+  // Test mode with scan_en low
+  // Every register then runs on scan_clk, and the east pins follow the
+  // test-mode rules of the interface description. The schedule holds, for
+  // each scan_clk edge, rst_n and the RX word before the edge and the check
+  // of the east pins after it.
+  localparam real ScanPeriod = 10.0;
+  localparam int TestEdges = 240;
+  localparam logic [1:0] ExpectZero = 2'd0;
+  localparam logic [1:0] ExpectIdle = 2'd1;
+  localparam logic [1:0] ExpectSample = 2'd2;
+
+  task automatic run_test_mode();
+    logic edge_reset [TestEdges];
+    logic [25:0] edge_word [TestEdges];
+    logic [1:0] edge_check [TestEdges];
+    logic [28:0] sampled;
+    logic [28:0] held = '0;
+    logic [28:0] want;
+    int first = 4;
+    int restart = 4 + 16 * 10 + 2;
+    int samples = 0;
+
+    // Hold rst_n low for 4 edges while samples stand at the pins
+    for (int number = 0; number < TestEdges; number++) begin
+      edge_reset[number] = number >= first;
+      edge_word[number] = {1'b1, 1'b0, 12'($urandom), 12'($urandom)};
+      edge_check[number] = number < first ? ExpectZero : ExpectIdle;
+    end
+
+    // Release with a sample at the first edge, then run 10 slots
+    // Slot 3 has no sample and slot 5 an off-grid sample, which is dropped.
+    // Configuration words between samples keep the block disabled.
+    for (int number = first; number < TestEdges; number++) begin
+      int slot;
+      int position;
+      slot = (number < restart ? number - first : number - restart) / 16;
+      position = (number < restart ? number - first : number - restart) % 16;
+      case (position)
+        0: edge_word[number][25] = number < restart ? slot != 3 : 1'b1;
+        2: edge_word[number][25:0] = {2'b11, 4'd0, 8'd0, 12'(5 + 2 * slot)};
+        3: edge_word[number][25:0] = {2'b11, 4'd2, 8'd0, 12'd24};
+        4: edge_word[number][25:0] = {2'b11, 4'd4, 8'd0, 12'd0};
+        5: edge_word[number][25:0] = {2'b11, 4'd9, 8'hff, 12'hfff};
+        6: edge_word[number][25:0] = {2'b01, 4'd4, 8'd0, 12'd1};
+        9: edge_word[number][25] = slot == 5;
+        default: edge_word[number][25] = 1'b0;
+      endcase
+      if (edge_word[number][25:24] == 2'b10 && position == 0 && number + 1 < TestEdges) begin
+        edge_check[number + 1] = ExpectSample;
+      end
+    end
+
+    // Reset in traffic for one edge, just as a cleaned sample is due
+    // The first edge after it takes a new first sample, which restarts the
+    // slot grid.
+    edge_reset[restart - 1] = 1'b0;
+    edge_check[restart - 1] = ExpectZero;
+    edge_word[restart] = {1'b1, 1'b0, 12'($urandom), 12'($urandom)};
+    edge_check[restart + 1] = ExpectSample;
+    for (int number = 0; number < TestEdges; number++) begin
+      samples += int'(edge_check[number] == ExpectSample);
+    end
+
+    // Enter test mode with scan_en low and clk_core still running
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    $display("test %s: %0d scan_clk edges of %0g ns in test mode, scan_en low", test_name, TestEdges, ScanPeriod);
+    fork
+      forever #(period_ns / 2.0) clk_core = ~clk_core;
+      begin
+        #(ScanPeriod * (TestEdges + 8));
+        $display("BENCH FAIL %s: watchdog expired after %0d scan_clk edges", test_name, TestEdges + 8);
+        $finish;
+      end
+    join_none
+
+    for (int number = 0; number < TestEdges; number++) begin
+      if (number == first) begin
+        $display("edge %0d: rst_n released with a sample at the pins", number);
+      end
+      if (number == restart - 1) begin
+        $display("edge %0d: rst_n asserted for one edge in traffic", number);
+      end
+
+      // Drive rst_n and the RX word a quarter period before the edge
+      #(ScanPeriod / 4.0);
+      rst_n = edge_reset[number];
+      {rx_valid, rx_type, rx_i, rx_q} = edge_word[number];
+      #(ScanPeriod / 4.0);
+      scan_clk = 1'b1;
+
+      // Check the east pins in the high phase
+      #(ScanPeriod / 4.0);
+      sampled = {clean_valid, clean_i, clean_q};
+      case (edge_check[number])
+        ExpectZero: begin
+          held = '0;
+          idle_checked++;
+          if (sampled !== '0) begin
+            report(number, $sformatf("test mode, rst_n low: expected valid 0 and zeros, got %s", show(sampled)));
+          end
+        end
+        ExpectSample: begin
+          want = {1'b1, edge_word[number - 1][23:12], 2'b00, edge_word[number - 1][11:0], 2'b00};
+          held = want;
+          compared++;
+          if (sampled !== want) begin
+            report(number, $sformatf("test mode: expected the disabled sample %s, got %s", show(want), show(sampled)));
+          end
+        end
+        default: begin
+          idle_checked++;
+          if (sampled !== {1'b0, held[27:0]}) begin
+            report(number, $sformatf("test mode: expected valid 0 and the last value held, got %s after %s",
+                                     show(sampled), show(held)));
+          end
+        end
+      endcase
+      #(ScanPeriod / 4.0);
+      scan_clk = 1'b0;
+    end
+
+    // Report
+    $display("edge %0d: compared %0d cleaned samples, %0d idle or reset edges", TestEdges, compared, idle_checked);
+    if (compared != samples) begin
+      report(TestEdges, $sformatf("test mode: %0d cleaned samples compared, the schedule holds %0d", compared, samples));
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME given");
@@ -348,20 +484,25 @@ module tlc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
-    load_case();
-    $display("test %s: %0d clk_div4 cycles, clk_core period %0g ns, first div_sync pulse at core cycle %0d",
-             test_name, line_count, period_ns, first_sync);
+    if (test_name == "testmode") begin
+      run_test_mode();
+    end else begin
+      load_case();
+      $display("test %s: %0d clk_div4 cycles, clk_core period %0g ns, first div_sync pulse at core cycle %0d",
+               test_name, line_count, period_ns, first_sync);
 
-    // Start the clock and the watchdog
-    fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
-      begin
-        #(period_ns * (first_sync + 64 + 8 * line_count));
-        $display("BENCH FAIL %s: watchdog expired after %0d core cycles", test_name, first_sync + 64 + 8 * line_count);
-        $finish;
-      end
-    join_none
-    run();
+      // Start the clock and the watchdog
+      fork
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+        begin
+          #(period_ns * (first_sync + 64 + 8 * line_count));
+          $display("BENCH FAIL %s: watchdog expired after %0d core cycles", test_name,
+                   first_sync + 64 + 8 * line_count);
+          $finish;
+        end
+      join_none
+      run();
+    end
   end
 
 endmodule
