@@ -92,6 +92,9 @@ $(WORK)/6_final.odb: $(WORK)/stamps/final.hash
 	cp $(RESULTS)/6_final.v $(WORK)/6_final.v
 	cp $(RESULTS)/6_final.odb $@
 
+# Hand-off views of the final database
+include flow/views/views.mk
+
 # Constraints and taps of the placed design
 early: $(WORK)/3_place.odb
 	signoff run signoff/tlc.toml --early $(WORK)/3_place.odb
@@ -142,10 +145,11 @@ check-final: $(WORK)/6_final.odb $(FLOW_SETTINGS)
 # The command's own run comes first. Each project script then runs, and the
 # target fails at the end if any of them failed.
 OWN_CHECKS = "tests/scan_shift/run.sh --full" tests/scan_capture/run.sh tests/clock_report/run.sh tests/slvt_share/run.sh \
-	tests/fourstate/run.sh tests/reset20/run.sh
+	tests/views/run.sh tests/fourstate/run.sh tests/reset20/run.sh
 signoff: $(WORK)/6_final.odb
 	signoff run signoff/tlc.toml --out build/signoff/tlc -j 4; \
 	status=$$?; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
