@@ -606,8 +606,9 @@ Scan
 ----
 
 All flip-flops but the reset synchronizers and the five divider flip-flops
-are scan flip-flops, stitched by location into 8 chains of about equal
-length. Four of the divider flip-flops run on the root net ahead of the
+are scan flip-flops, stitched by location into 8 chains. Each chain lies
+in one clock domain: five of about 1,376 flip-flops on ``clk_core``, two of
+about 1,401 on ``clk_div2`` and one of 210 on ``clk_div4``. Four of the divider flip-flops run on the root net ahead of the
 trees, so a chain through them would need a tree's delay of hold buffers,
 and test mode bypasses the divider anyway. No chain crosses a clock
 domain, so no lockup latch is needed. In shift mode ``test_mode`` and
