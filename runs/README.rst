@@ -18,10 +18,15 @@ Commit      Stage         Threads    WNS (ps)  TNS (ns)  Hold        Overflow  D
 b6fe801     clock tree    8          +4.9      0.00      met         not run   not run    19,748      ``routing.rst``
 b6fe801     global route  8          -6.9      -0.01     met         0         not run    19,796      ``routing.rst``
 b6fe801     sign-off      8          +18.5     0.00      -111.5      0         0          19,796      ``signoff_first.rst``
+3d9b65d     detail route  8          not run   not run   not run     0         0          not run     ``reproduction.rst``
+E2          global route  4          -9.3      -0.02     met         0         not run    not run     ``clock_tree_closure.rst``
+E5          global route  4          -9.3      -0.02     met         0         not run    not run     ``clock_tree_closure.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
 propagated and the timing is repaired at SS and FF together. The sign-off
 row is the command's own timing of the routed database at SS, TT and FF in
 both modes; its hold figure is the shift mode's, and its DRC count is the
-router's (the kit deck's markers are in the record).
+router's (the kit deck's markers are in the record). Rows E2 and E5 are
+trial states of the clock scripts on the placement of b6fe801, between
+b6fe801 and bfeebe7, kept in ``clock_tree_closure.rst``.

@@ -101,3 +101,13 @@ clk_core    474.6, 565.4        439.4, 500.6
 clk_div2    498.8, 529.4        462.0, 499.3
 clk_div4    468.7, 480.0        443.4, 451.3
 ==========  ==================  ==================
+
+Not checked here
+----------------
+
+No trial run was routed in detail. The detailed route of E5 was stopped
+after its second pass (1,966 violations left), to give its memory to a
+test of the ECO stage. The routed trees are measured only in the closing
+run. E7, the state of bfeebe7, adds the upsizing of buffers whose sinks
+see more than 45 ps of slew at SS (21 buffers) to E5, and was taken
+through the clock tree only (4,842 hold buffers).
