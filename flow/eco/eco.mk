@@ -1,0 +1,55 @@
+# Canceller ECO stage
+
+# Sessions of the ORFS variant "eco", from which the final stage runs
+ECO_RESULTS = $(WORK)/results/asap7/tlc/eco
+ECO_OBJECTS = $(WORK)/objects/asap7/tlc/eco
+ECO_REPORTS = $(WORK)/reports/asap7/tlc/eco
+ECO_RUN = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
+ECO_CHECK = $(ORFS) FLOW_VARIANT=eco_refuses RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
+
+eco_inputs = $(WORK)/5_route.odb $(RESULTS)/5_route.sdc flow/tlc/config.mk flow/tlc/late.mk \
+	flow/tlc/route_pre.tcl constraints/tlc_func.sdc constraints/tlc_shift.sdc \
+	flow/tlc/eco.tcl $(sort $(wildcard flow/eco/*.tcl)) flow/eco/eco.mk
+
+.PHONY: eco eco-refuses
+eco: $(WORK)/5_eco.odb
+
+$(WORK)/stamps/eco.hash: $(WORK)/5_route.odb
+
+# Repair in each mode, then place, route and time the changes
+# A session cannot drop one mode's constraints for the other's, so each
+# mode's repair has a session of its own, and the routing session takes up
+# the cells that both tagged. Timing is then checked a mode and a corner at
+# a time, as the sign-off does.
+$(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func run ECO_STEP=repair_func ECO_CORNERS='slow fast' \
+		ECO_ODB=$(WORK)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route run ECO_STEP=route ECO_CORNERS='slow fast' \
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
+		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner run ECO_STEP=timing ECO_MODE=$$mode \
+	      ECO_CORNERS=$$corner ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_route.spef || exit 1; \
+	  done; \
+	done
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cat $(ECO_REPORTS)/eco.rpt
+	cp $(ECO_RESULTS)/5_route.odb $@
+
+# Show that the routing check passes the ECO's database and refuses it
+# with a planted fault
+ECO_PLANTS = unrouted violation no_report
+eco-refuses: $(WORK)/5_eco.odb
+	$(ECO_CHECK) RUN_LOG_NAME_STEM=none run ECO_STEP=refuses ECO_PLANT=none ECO_CORNERS=slow \
+		ECO_ODB=$(ECO_RESULTS)/5_route.odb
+	for plant in $(ECO_PLANTS); do \
+	  echo "== planted fault: $$plant"; \
+	  if $(ECO_CHECK) RUN_LOG_NAME_STEM=$$plant run ECO_STEP=refuses ECO_PLANT=$$plant ECO_CORNERS=slow \
+	    ECO_ODB=$(ECO_RESULTS)/5_route.odb; then echo "the check passed a planted $$plant"; exit 1; fi; \
+	done
+	@echo "the routing check refused every planted fault"

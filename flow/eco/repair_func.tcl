@@ -1,0 +1,36 @@
+# Functional repair of the routed database
+
+# Start the stage report
+tlc_eco_record [format "%-6s %-6s %-34s %9s %9s %6s %6s" Mode Corner Stage "Setup ps" "Hold ps" Short Slew]
+
+# Time the input
+tlc_eco_parasitics $::env(OBJECTS_DIR)/5_4_eco_input.spef 1
+tlc_eco_constraints func
+tlc_eco_figures func "input, both corners"
+
+# Note every cell but the fillers
+remove_fillers
+set masters [tlc_eco_masters]
+
+# Repair slew, capacitance and fanout
+log_cmd repair_design
+
+# Buffer the clock gates' test enable
+# test_mode | scan_en drives the SE pins of the clock gates and is held by
+# case analysis in both modes, so the resizer leaves its net alone. The
+# case analysis is lifted while it repairs, as in placement for scan_en.
+unset_case_analysis [get_ports {test_mode scan_en}]
+log_cmd repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Repair hold
+# The margin is 5 ps, not the flow's 15 ps, which would rework some 400
+# endpoints that already pass at FF.
+log_cmd repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+tlc_eco_mend_hold func HB1xp67_ASAP7_75t_L 60
+tlc_eco_figures func "repaired, unrouted, both corners"
+
+# Tag the changes and save
+tlc_eco_tag func $masters
+tlc_eco_save $::env(ECO_OUT)

@@ -1,0 +1,19 @@
+# Scan shift repair of the routed database
+
+# Time the functional repair in shift
+tlc_eco_parasitics $::env(OBJECTS_DIR)/5_4_eco_func.spef 1
+tlc_eco_constraints shift
+tlc_eco_figures shift "before shift repair, both corners"
+set masters [tlc_eco_masters]
+
+# Repair hold
+# The setup margin guards shift setup alone. Functional setup is timed
+# again once the changes are routed.
+log_cmd repair_timing -hold -hold_margin 5 -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+tlc_eco_mend_hold shift HB1xp67_ASAP7_75t_L 60
+tlc_eco_figures shift "repaired, unrouted, both corners"
+
+# Tag the changes and save
+tlc_eco_tag shift $masters
+tlc_eco_save $::env(ECO_OUT)

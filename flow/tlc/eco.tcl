@@ -1,0 +1,21 @@
+# Canceller ECO session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_LIBRARY)/eco/session.tcl
+suppress_message STA 1212
+
+# Libraries of the session's corners
+set ::tlc_eco_corners $::env(ECO_CORNERS)
+define_corners {*}$::tlc_eco_corners
+foreach corner $::tlc_eco_corners {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# Database
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(FLOW_LIBRARY)/eco/$::env(ECO_STEP).tcl
