@@ -12,7 +12,7 @@ gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Highlight selected" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 select -name "clk*" -type Inst -highlight 0
-select -name "balance*" -type Inst -highlight 1
+select -name "crossing_delay*" -type Inst -highlight 2
 select -name "*u_clocks*" -type Inst -highlight 1
 select -name "clock_*" -type Inst -highlight 1
 select -name "sram_clock*" -type Inst -highlight 3
