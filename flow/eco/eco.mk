@@ -8,7 +8,7 @@ ECO_RUN = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
 ECO_CHECK = $(ORFS) FLOW_VARIANT=eco_refuses RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
 
 eco_inputs = $(WORK)/5_route.odb $(RESULTS)/5_route.sdc flow/tlc/config.mk flow/tlc/late.mk \
-	flow/tlc/route_pre.tcl constraints/tlc_func.sdc constraints/tlc_shift.sdc \
+	constraints/tlc_func.sdc constraints/tlc_shift.sdc \
 	flow/tlc/eco.tcl $(sort $(wildcard flow/eco/*.tcl)) flow/eco/eco.mk
 
 .PHONY: eco eco-refuses
@@ -19,15 +19,20 @@ $(WORK)/stamps/eco.hash: $(WORK)/5_route.odb
 # Repair in each mode, then place, route and time the changes
 # A session cannot drop one mode's constraints for the other's, so each
 # mode's repair has a session of its own, and the routing session takes up
-# the cells that both tagged. Timing is then checked a mode and a corner at
-# a time, as the sign-off does.
+# the cells that both tagged. The extraction rewrites the wires of the
+# database it reads, so it runs in sessions that save nothing. Timing is
+# then checked a mode and a corner at a time, as the sign-off does.
 $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_REPORTS)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_input run ECO_STEP=extract ECO_CORNERS=slow \
+		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func run ECO_STEP=repair_func ECO_CORNERS='slow fast' \
-		ECO_ODB=$(WORK)/5_route.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
+		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_func run ECO_STEP=extract ECO_CORNERS=slow \
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
-		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_OUT=$(ECO_RESULTS)/5_4_eco_shift.odb
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_shift.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route run ECO_STEP=route ECO_CORNERS='slow fast' \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
 		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef

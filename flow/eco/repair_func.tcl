@@ -4,7 +4,7 @@
 tlc_eco_record [format "%-6s %-6s %-34s %9s %9s %6s %6s" Mode Corner Stage "Setup ps" "Hold ps" Short Slew]
 
 # Time the input
-tlc_eco_parasitics $::env(OBJECTS_DIR)/5_4_eco_input.spef 1
+tlc_eco_parasitics $::env(ECO_SPEF)
 tlc_eco_constraints func
 tlc_eco_figures func "input, both corners"
 
@@ -33,4 +33,4 @@ tlc_eco_figures func "repaired, unrouted, both corners"
 
 # Tag the changes and save
 tlc_eco_tag func $masters
-tlc_eco_save $::env(ECO_OUT)
+write_db $::env(ECO_OUT)

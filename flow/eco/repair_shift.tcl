@@ -1,7 +1,7 @@
 # Scan shift repair of the routed database
 
 # Time the functional repair in shift
-tlc_eco_parasitics $::env(OBJECTS_DIR)/5_4_eco_func.spef 1
+tlc_eco_parasitics $::env(ECO_SPEF)
 tlc_eco_constraints shift
 tlc_eco_figures shift "before shift repair, both corners"
 set masters [tlc_eco_masters]
@@ -16,4 +16,4 @@ tlc_eco_figures shift "repaired, unrouted, both corners"
 
 # Tag the changes and save
 tlc_eco_tag shift $masters
-tlc_eco_save $::env(ECO_OUT)
+write_db $::env(ECO_OUT)

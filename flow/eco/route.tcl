@@ -2,7 +2,19 @@
 
 set block [ord::get_db_block]
 set changed [tlc_eco_changed]
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# Keep the layers of the routed database
+# They were set before global routing and are kept in the database. The
+# flow's hook is not read again, so that a later change to it cannot
+# disagree with the wires already there.
+set layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+set wanted [lmap name [list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)] {
+  [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}]
+if {$layers ne $wanted} {
+  utl::error FLW 991 "The database routes signals on levels $layers, not $wanted."
+}
+puts "Signals on routing levels $layers, clocks on [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
 global_route -start_incremental
 
 # Legalize the changed cells alone
@@ -71,10 +83,11 @@ tlc_eco_check_routed $drc_report
 foreach inst $changed {
   odb::dbProperty_destroy [odb::dbIntProperty_find $inst tlc_eco]
 }
-tlc_eco_save $::env(ECO_OUT)
+write_db $::env(ECO_OUT)
 
 # Time the routed changes with both corners loaded
-tlc_eco_parasitics $::env(ECO_SPEF) 1
+tlc_eco_extract $::env(ECO_SPEF)
+tlc_eco_parasitics $::env(ECO_SPEF)
 tlc_eco_constraints func
 tlc_eco_figures func "routed, both corners"
 tlc_eco_divided_hold "both corners"

@@ -8,29 +8,24 @@ proc tlc_eco_record {line} {
   close $file
 }
 
+# Extract the routed wires into a SPEF
+# The extraction rewrites the wires in the database, so a session that
+# extracts never saves it afterwards.
+proc tlc_eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
 # Routed parasitics for every loaded corner
 # The placement estimate is made before the SPEF is read, so that a net
 # which the repair changes, and whose annotation the resizer drops, is
 # estimated from placement rather than timed without wire.
-proc tlc_eco_parasitics {spef extract} {
-  if {$extract} {
-    define_process_corner -ext_model_index 0 X
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
+proc tlc_eco_parasitics {spef} {
   estimate_parasitics -placement
   foreach corner $::tlc_eco_corners {
     read_spef -corner $corner $spef
   }
-}
-
-# Save the database without the extracted parasitics
-# The extraction keeps its RC network in the database, which the final
-# stage and the sign-off extract again.
-proc tlc_eco_save {file} {
-  set block [ord::get_db_block]
-  $block destroyParasitics [$block getNets]
-  write_db $file
 }
 
 # Constraints of a mode, read with the clock trees built
