@@ -10,8 +10,14 @@ DESIGN_JSON ?= $(CURDIR)/design.json
 # barred too, because only the clock tree script takes them.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
+# The platform lists fillers of its first Vt only, and the SLVT clock cells
+# need SLVT fillers beside them.
+FILL = $(foreach vt,L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/tlc/config.mk \
-	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DONT_USE_CELLS='$(DONT_USE)'
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DESIGN_JSON=$(DESIGN_JSON) DONT_USE_CELLS='$(DONT_USE)' \
+	FILL_CELLS='$(FILL)'
 RESULTS = $(WORK)/results/asap7/tlc/base
 LOGS = $(WORK)/logs/asap7/tlc/base
 
