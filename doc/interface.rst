@@ -36,16 +36,16 @@ the rising edge of that clock at the block's registers, and the top drives
 it from its own divided clock of the same phase. ``div_sync`` sets that
 phase (see below).
 
-============  ============  ===========================================
-Budget        Value         Counted from
-============  ============  ===========================================
-``ref_*``     input 0.9 ns  mean ``clk_div2`` arrival at the registers
-``rx_*``      input 2.0 ns  mean ``clk_div4`` arrival at the registers
-``div_sync``  input 0.4 ns  mean ``clk_core`` arrival at the registers
-``clean_*``   output 1.6 ns mean ``clk_div4`` arrival at the registers
-``scan_in``   input 3.0 ns  mean ``scan_clk`` arrival, shift mode
-``scan_out``  output 3.0 ns mean ``scan_clk`` arrival, shift mode
-============  ============  ===========================================
+============  =============  ===========================================
+Budget        Value          Counted from
+============  =============  ===========================================
+``ref_*``     input 0.9 ns   mean ``clk_div2`` arrival at the registers
+``rx_*``      input 2.0 ns   mean ``clk_div4`` arrival at the registers
+``div_sync``  input 0.4 ns   mean ``clk_core`` arrival at the registers
+``clean_*``   output 1.6 ns  mean ``clk_div4`` arrival at the registers
+``scan_in``   input 3.0 ns   mean ``scan_clk`` arrival, shift mode
+``scan_out``  output 3.0 ns  mean ``scan_clk`` arrival, shift mode
+============  =============  ===========================================
 
 Divider sync
 ------------
@@ -72,12 +72,12 @@ RX words
 
 A word is taken when ``rx_valid`` is high at a ``clk_div4`` rising edge.
 
-=========  ============================================================
+===========  ============================================================
 ``rx_type``  Meaning
-=========  ============================================================
-0          RX sample (``rx_i``, ``rx_q``), at the start of a slot
-1          configuration word, in any of the 15 cycles between samples
-=========  ============================================================
+===========  ============================================================
+0            RX sample (``rx_i``, ``rx_q``), at the start of a slot
+1            configuration word, in any of the 15 cycles between samples
+===========  ============================================================
 
 The first type-0 sample after reset starts the slot grid, and every later
 sample must arrive exactly 16 ``clk_div4`` cycles after a slot start. A
@@ -96,17 +96,17 @@ Bits               Meaning
 ``rx_i[7:0]``      data bits 19:12
 ``rx_q[11:0]``     data bits 11:0
 =================  ==========================
-
-=====  ================  ===========  =====  =======================================
-Code   Field             Data bits    Reset  Meaning
-=====  ================  ===========  =====  =======================================
-0      hop channel       6:0          0      Bluetooth channel 0 to 79, group = channel / 2
-1      NCO word W        19:0         0      phase step per reference sample, 2^-20 turn
-2      step size mu      7:0          0      NLMS step, mu / 256
-3      reference delay D 5:0          0      0 to 63 samples
-4      enable            0            0      1 subtracts the estimate and adapts
-5-15   none                                  word ignored
-=====  ================  ===========  =====  =======================================
+                   
+=====  =================  ===========  =====  =======================================
+Code   Field              Data bits    Reset  Meaning
+=====  =================  ===========  =====  =======================================
+0      hop channel        6:0          0      Bluetooth channel 0 to 79, group = channel / 2
+1      NCO word W         19:0         0      phase step per reference sample, 2^-20 turn
+2      step size mu       7:0          0      NLMS step, mu / 256
+3      reference delay D  5:0          0      0 to 63 samples
+4      enable             0            0      1 subtracts the estimate and adapts
+5-15   none                                   word ignored
+=====  =================  ===========  =====  =======================================
 
 Data bits above a field's width are ignored. A hop channel of 80 or more is
 ignored. The words between two samples form a packet, and the packet takes
