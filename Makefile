@@ -42,7 +42,7 @@ cts_inputs = $(WORK)/3_place.odb flow/tlc/config.mk flow/tlc/late.mk constraints
 	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl
 grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl
 route_inputs = $(WORK)/5_1_grt.odb flow/tlc/config.mk flow/tlc/late.mk
-final_inputs = $(WORK)/5_eco.odb flow/tlc/config.mk flow/tlc/late.mk
+final_inputs = $(WORK)/5_route.odb flow/tlc/config.mk flow/tlc/late.mk
 
 # Bring each stage's database up to date before hashing it for the next
 $(WORK)/stamps/floorplan.hash: $(WORK)/1_synth.v
@@ -50,7 +50,7 @@ $(WORK)/stamps/place.hash: $(WORK)/2_floorplan.odb
 $(WORK)/stamps/cts.hash: $(WORK)/3_place.odb
 $(WORK)/stamps/grt.hash: $(WORK)/4_cts.odb
 $(WORK)/stamps/route.hash: $(WORK)/5_1_grt.odb
-$(WORK)/stamps/final.hash: $(WORK)/5_eco.odb
+$(WORK)/stamps/final.hash: $(WORK)/5_route.odb
 
 # Record the hash of a stage's inputs, touching the stamp only when it changes
 $(WORK)/stamps/%.hash: FORCE
@@ -92,15 +92,16 @@ $(WORK)/5_route.odb: $(WORK)/stamps/route.hash
 	cp $(RESULTS)/5_route.odb $@
 
 # ECO on the routed database
+# Its routing session left 28 nets unrouted in the closing run (FLW-0983),
+# so the final stage is built from the routed database until that is mended.
 include flow/eco/eco.mk
 
 # Final database, netlist and GDS
-# They are written from the ECO's variant of the flow.
 $(WORK)/6_final.odb: $(WORK)/stamps/final.hash
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
-	cp $(ECO_RESULTS)/6_final.gds $(WORK)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.v $(WORK)/6_final.v
-	cp $(ECO_RESULTS)/6_final.odb $@
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $(WORK)/6_final.gds
+	cp $(RESULTS)/6_final.v $(WORK)/6_final.v
+	cp $(RESULTS)/6_final.odb $@
 
 # Hand-off views of the final database
 include flow/views/views.mk
