@@ -19,6 +19,25 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
+// SLVT twin of the clock gate, which the clock tree script swaps in
+module ICGx1_ASAP7_75t_SL (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Hold the enable through the high phase
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
 // Two-wide AND-OR, used as the clock multiplexer
 module AO22x2_ASAP7_75t_L (
   input  logic A1,
