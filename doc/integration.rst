@@ -1,64 +1,362 @@
 Integration notes
 =================
 
-This page is for you if you place ``tlc`` in the combo chip. It covers the
-clocks that the block makes, what the top must drive, the receive-mixer rule
-that keeps restored coefficients valid, and the views that the block hands
-over.
+``tlc`` takes one clock from the top, ``clk_core`` at 1.0 GHz, and divides
+it on the block into ``clk_div2`` and ``clk_div4``. The Wi-Fi reference
+ports run on ``clk_div2`` and the RX and cleaned-sample ports on
+``clk_div4``, so you drive and sample them from divided clocks of your own
+that have the same phase. The pulse ``div_sync`` sets that phase. The
+ports and their functions are listed in the interface description
+(Transmit leakage canceller interface, section Ports).
+
+The figures in the text come from the closing run of commit 8e5ee3a
+(``runs/closing.rst``), whose final database was built from the routed
+database without the ECO stage, and from the RTL, which is unchanged since
+the RTL freeze at 45f98b0. The generated timing tables name the views and
+the commit that they are read from.
 
 Clock root and dividers
 -----------------------
 
-Bring ``clk_core`` (1.0 GHz) from the baseband PLL to the south edge of the
-block. Inside, it passes a test multiplexer that selects ``scan_clk`` while
-``test_mode`` is high, and that multiplexer output is the root of all three
-trees. A two-bit up counter on the root makes ``clk_div2`` (inverted bit 0)
-and ``clk_div4`` (bit 1), each through its own test multiplexer that
-selects the root in test mode. Every ``clk_div4`` rising edge is a
-``clk_div2`` and ``clk_core`` rising edge.
+``clk_core`` enters on the south edge and goes straight into the root
+multiplexer. The kit has no clock multiplexer cell, so each of the three
+multiplexers is one ``AO22x2_ASAP7_75t_SL`` with ``test_mode`` as its static
+select.
 
-The divider is not reset by ``rst_n``. It takes its phase from
-``div_sync``:
+=============================  ============  =====================  =================
+Multiplexer (in ``u_clocks``)  Output        ``test_mode`` = 0      ``test_mode`` = 1
+=============================  ============  =====================  =================
+``u_root_mux.u_cell``          ``clk_root``  ``clk_core``           ``scan_clk``
+``u_div2_mux.u_cell``          ``clk_div2``  inverted ``count[0]``  ``clk_root``
+``u_div4_mux.u_cell``          ``clk_div4``  ``count[1]``           ``clk_root``
+=============================  ============  =====================  =================
 
-* Drive ``div_sync`` high for one ``clk_core`` cycle, the cycle that ends at
-  a common rising edge of your own ``clk_div2`` and ``clk_div4``, every 64
-  ``clk_core`` cycles.
-* At least one pulse must end 4 or more ``clk_core`` cycles before
-  ``rst_n`` rises. Hold ``rst_n`` low for at least 80 ``clk_core`` cycles,
-  which always contains such a pulse.
-* ``div_sync`` is captured by a flip-flop on the balanced ``clk_core``
-  tree, and the divider acts one cycle later. During reset a pulse loads
-  the count. After reset a pulse whose phase differs holds the count for 1
-  to 3 cycles, which lengthens a divided cycle and never shortens one.
+The divider has five flip-flops (``DFFHQNx1_ASAP7_75t_SL``) in
+``u_clocks``: ``sync_captured``, which samples ``div_sync``, the phase
+counter ``phase[1:0]`` and the count ``count[1:0]``. They are never reset
+and lie on no scan chain. The phase counter and the count run on the root
+net ahead of the trees. ``sync_captured`` is an ordinary sink on a leaf of
+the ``clk_core`` register tree (Design review, finding R3).
 
-The block's ``clk_div4`` then rises at the edge that ends each pulse. Drive
-the ``ref_`` ports from your ``clk_div2`` and the ``rx_`` ports from your
-``clk_div4`` of that phase, and capture ``clean_`` on ``clk_div4``.
+The clocks pass these cells before their trees:
 
-Receive mixer phase
+========================  ========================  ==============================================================
+Instance                  Cell                      Drives
+========================  ========================  ==============================================================
+``input400``              ``BUFx2_ASAP7_75t_L``     the ``scan_clk`` input of the root multiplexer
+``u_root_mux.u_cell``     ``AO22x2_ASAP7_75t_SL``   ``clock_root_divider`` and ``clock_root_tree``
+``clock_root_divider``    ``BUFx16f_ASAP7_75t_SL``  the ``phase`` and ``count`` flip-flops, and the ``clk_root``
+                                                    input of both divided-clock multiplexers
+``clock_root_tree``       ``BUFx16f_ASAP7_75t_SL``  the ``clk_core`` tree
+``clock_div2_mux_tree``   ``BUFx16f_ASAP7_75t_SL``  the ``clk_div2`` tree, from ``u_div2_mux.u_cell``
+``clock_div4_mux_tree``   ``BUFx24_ASAP7_75t_SL``   the ``clk_div4`` tree, from ``u_div4_mux.u_cell``
+========================  ========================  ==============================================================
+
+The three multiplexers and the four flip-flops on the root net are placed
+FIRM in the first row beside the ``clk_core`` pin, and the four buffers in
+the two rows above them. The tree buffers, the clock gates
+(``ICGx1_ASAP7_75t_SL``) and the divider's cells are SLVT cells. Three
+kinds of LVT cell remain on the clock paths: the ``scan_clk`` input buffer,
+the ``INVx1_ASAP7_75t_L`` that turns the inverting output of ``count[1]``
+into the ``clk_div4`` input of its multiplexer, and the crossing delay
+buffers described below.
+
+Each SRAM clock pin is a sink of the register tree of its clock. A
+``BUFx16f_ASAP7_75t_SL`` beside the pins (``sram_clock_*``) drives them, and
+a second buffer (``sram_clock_*_feed``) drives that one from beside the
+tree buffer one level above the nearest register leaf. The SRAMs are
+therefore clocked about as late as the registers around them. The delay
+RAM has one such pair on each of its two clocks.
+
+The three trees are not padded to each other. The divided trees start
+behind the divider and end later than the ``clk_core`` tree, so the
+``clk_core`` registers on cross-domain paths are clocked later than the
+other ``clk_core`` registers instead. In the closing run 97 such registers
+sit behind 14 delay buffers (``crossing_delay_*``, ``BUFx4_ASAP7_75t_L``).
+
+Change ``test_mode`` only while ``clk_core`` and ``scan_clk`` are both
+stopped. The select is not synchronized, so a change while the clocks run
+can cut a clock pulse short on every tree.
+
+Divider sync
+------------
+
+Generate ``div_sync`` from your own divider, high in the ``clk_core`` cycle
+that ends at a common rising edge of your ``clk_div2`` and ``clk_div4``
+(E0), as the interface description states in section Divider sync. The
+block's ``clk_div4`` then rises at E0 + 4k and its ``clk_div2`` at E0 + 2k
+for every whole k, each on a rising edge of ``clk_core``. Both divided
+clocks have a 50% duty cycle. Keep pulsing every 64 cycles while the block
+runs, and make sure that one pulse ends 4 or more cycles before ``rst_n``
+rises. ``rst_n`` must be low for at least 80 ``clk_core`` cycles, which
+always holds such a pulse.
+
+``div_sync`` has an input budget of 0.4 ns after the mean ``clk_core``
+arrival at the block's registers, with a minimum of 0. It passes the input
+buffer ``input322`` and three hold buffers (``hold*``), all
+``BUFx2_ASAP7_75t_L``, to ``u_clocks.sync_captured``. That flip-flop is
+clocked from a leaf of the ``clk_core`` register tree, so its clock arrives
+with the other ``clk_core`` registers. The sign-off of the closing run
+measures, in ps from the ``clk_core`` pin:
+
+======  =================  =================  ==========  ===========  ==========
+Corner  ``sync_captured``  ``clk_core`` mean  Difference  Setup slack  Hold slack
+======  =================  =================  ==========  ===========  ==========
+SS      257.2              250.1              +7.1        391.9        51.9
+TT      201.7              194.1              +7.6        444.8        29.2
+FF      171.9              163.9              +7.9        475.2        16.7
+======  =================  =================  ==========  ===========  ==========
+
+The mean is that of the ``clk_core`` registers, from which the port
+budgets count. Sign-off allows a port register 50 ps from it, and the
+flip-flop passes at every corner. The slacks are those of the path from
+``div_sync`` to the flip-flop with the budget of the constraints.
+
+The divider loads its phase counter at E0 + 1 from every captured pulse.
+What it does with a pulse that is late, long or missing follows from
+``rtl/clock_divider.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Pulse
+     - Divider
+     - Shown by
+   * - in step, every 64 cycles or any multiple of 4
+     - nothing changes
+     - every bench run, ``tests/reset20``
+   * - another phase, while ``rst_n`` is low
+     - ``count`` is loaded with 3 at E0 + 1, and ``clk_div4`` rises at
+       E0 + 4. One divided cycle can be short, while every domain is held
+       in reset.
+     - ``tests/reset20`` (20 resets from a random ``count`` and phase, each
+       with a new pulse phase), bench runs ``divsync`` and ``resets``
+   * - another phase after release (late or early)
+     - ``count`` holds for 1 to 3 cycles, so one divided cycle is longer and
+       none is shorter. The slot grid is broken, and the cleaned values are
+       defined again only after the next reset.
+     - bench run ``divsync`` (phase moved by 1, 2 and 3 after release, and
+       by 2 in traffic)
+   * - high for two or more cycles
+     - Each extra cycle acts as a pulse one cycle late and lengthens the
+       divided cycle by one core cycle. Held high, ``div_sync`` stops both
+       divided clocks, with ``clk_div4`` high and ``clk_div2`` low, until it
+       falls.
+     - none
+   * - missing after release
+     - nothing changes, because the phase counter runs free
+     - none
+   * - none while ``rst_n`` is low
+     - ``count`` is never loaded. In silicon it falls into step with the
+       free-running phase counter within 3 cycles, at a phase that bears no
+       relation to yours. In a four-state simulation it stays unknown.
+     - none (the four-state simulation and every bench run pulse in reset)
+   * - the last one in reset ends fewer than 4 cycles before release
+     - The load can fall after the ``clk_core`` reset ends, and the pulse
+       then acts as one after release.
+     - none
+
+Divided clock phase
+~~~~~~~~~~~~~~~~~~~
+
+The divided clocks start at the ``count`` flip-flops on the root net and
+reach their registers through their own trees, which end later than the
+``clk_core`` tree. The project's clock report (``tests/clock_report``) on
+the final database of the closing run gives these late rise arrivals from
+the ``clk_core`` pin, with the 5% late derate, in ps:
+
+==============  =====  =====================  =====================  =====================
+Domain          Sinks  SS min / mean / max    TT min / mean / max    FF min / mean / max
+==============  =====  =====================  =====================  =====================
+``clk_core``    6891   255.5 / 270.9 / 321.4  196.7 / 209.5 / 252.0  164.6 / 176.6 / 218.8
+``clk_div2``    2805   349.5 / 368.9 / 402.8  267.0 / 282.7 / 308.8  222.1 / 236.0 / 257.6
+``clk_div4``    212    347.9 / 350.5 / 354.0  252.3 / 254.8 / 257.8  200.5 / 202.8 / 205.6
+divider         4      56.5 / 56.5 / 56.6     42.1 / 42.2 / 42.3     34.7 / 34.8 / 34.9
+==============  =====  =====================  =====================  =====================
+
+The sinks include the SRAM clock pins, and the ``clk_core`` row includes
+``sync_captured``. The divider row holds the four ``phase`` and ``count``
+flip-flops on the root net. At SS the ``clk_div2`` and ``clk_div4`` means
+lie 98.0 and 79.6 ps after the ``clk_core`` mean. Each port budget counts
+from the mean arrival of its clock at the block's registers as the
+sign-off measures it, which is not exactly the mean of this report.
+
+Receive mixer
+-------------
+
+The block's NCO restarts at phase zero with reference sample 32m, at the
+start of the slot m in which an NCO word takes effect. That is the slot
+after the packet that carries the word, and writing the same word again
+restarts it too. When the radio retunes, its receive mixer must restart its
+own phase at the start of the same slot. The phase between the two mixers
+is then the same at every visit to a channel, and a coefficient set
+restored from the store cancels at once. If the two mixers restart at
+different times, a restored set is rotated and can add to the leakage
+instead of removing it. The rule comes from the specification (section NCO
+and mixer).
+
+The testbench writes the hop channel and the NCO word in one packet. For a
+Bluetooth channel at f_BT and a Wi-Fi centre at f_WiFi it uses
+W = round((f_BT - f_WiFi) / 500 MHz * 2^20) mod 2^20, which suits the
+mixer's multiplication by exp(-j phase).
+
+Clock insertion delay
+---------------------
+
+The timing tables below give the clock tree paths of the Liberty views for
+``clk_core`` in functional mode and for ``scan_clk`` in shift mode. They
+leave out the 5% derate. The earliest ``clk_core`` figure is the four
+``phase`` and ``count`` flip-flops on the root net, and the latest is the
+latest register or SRAM clock pin. The views hold no clock tree path for
+the divided clocks, because they are defined inside the block, so take the
+divided trees from the clock report above. Balance your trees so that the
+registers that exchange data with the block see each clock at the block's
+mean register arrival of that clock, and not at the earliest ``clk_core``
+figure.
+
+The views are written from the kit's sequential Liberty with one change.
+The condition on the falling arc of the clock gates (``ICGx1``) is
+removed, because the timer reads it as a disabled clock arc while ``SE``
+is held at 1 and then leaves every gated register without a clock in shift
+mode. Make the same change if you time the block's netlist flat in shift
+mode.
+
+Test and scan ports
 -------------------
 
-The block's NCO restarts at phase zero with the first reference sample of
-the slot in which a new NCO word takes effect. When the radio retunes, its
-receive mixer must restart its own phase at the start of the same slot.
-Then the phase between the two mixers is the same at every visit to a
-channel, and a coefficient set restored from the store cancels at once. If
-the two restart at different times, a restored set is rotated and can add
-to the leakage instead of removing it.
+The constraints have two modes, ``func`` and ``shift``. Each holds some
+ports constant by case analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``test_mode``
+     - 0 (case analysis)
+     - 1 (case analysis), every tree on ``scan_clk``
+   * - ``scan_en``
+     - 0 (case analysis)
+     - 1 (case analysis)
+   * - ``scan_in``
+     - 0 (case analysis), held low by the tester
+     - input 3.0 ns after the mean ``scan_clk`` arrival
+   * - ``scan_out``
+     - wire bound of 2 ns, no hold check
+     - output 3.0 ns before the mean ``scan_clk`` arrival
+   * - ``scan_clk``
+     - no clock
+     - 100 MHz
+   * - ``ref_*``, ``rx_*``, ``div_sync``
+     - budgets below
+     - 0 (case analysis)
+   * - ``clean_*``
+     - budget below
+     - wire bound of 5 ns, no hold check
+   * - ``rst_n``
+     - bound of 1 ns to the synchronizers, no hold check
+     - passed straight to every domain, bound of 5 ns, no hold check
+
+In shift mode every scan flip-flop runs on ``scan_clk``. The 8 chains run
+from ``scan_in[k]`` to ``scan_out[k]``, and each lies within one functional
+domain. The reset synchronizers and the five divider flip-flops are on no
+chain. The scan flip-flop ``SDFHx1`` has only an inverting output, so a
+chain with an odd number of flip-flops inverts. The chain trace of
+``tests/scan_shift/scan_chains.py`` on the final netlist of the closing run
+gives the table below. The shift simulation of that run stopped before the
+first shift, because its cell models have no ``ICGx1_ASAP7_75t_SL``, so a
+shift through these chains has been simulated only on the routed netlist
+of b6fe801, which has the same lengths.
+
+=====  ============  ===========  ==========
+Chain  Domain        Flip-flops   Inverting
+=====  ============  ===========  ==========
+0      ``clk_div2``  1401         yes
+1      ``clk_div4``  210          no
+2      ``clk_core``  1375         yes
+3      ``clk_core``  1376         no
+4      ``clk_div2``  1401         yes
+5      ``clk_core``  1376         no
+6      ``clk_core``  1376         no
+7      ``clk_core``  1376         no
+=====  ============  ===========  ==========
+
+Hold in shift mode is repaired only by the ECO stage (``make eco``), which
+runs a hold repair in each mode on the routed database. Its router left 28
+nets without wires in the closing run, so the final database of the
+closing run was built from the routed database without it, and shift mode
+still misses hold. The sign-off reports:
+
+======  ===================  =====================  ===================
+Corner  Endpoints that miss  ``scan_in`` to ``SI``  Register to ``D``
+======  ===================  =====================  ===================
+SS      35 of 20,330         6, worst -45.9 ps      29, worst -18.5 ps
+TT      50 of 20,330         6, worst -42.9 ps      44, worst -24.7 ps
+FF      56 of 20,330         6, worst -39.5 ps      50, worst -29.7 ps
+======  ===================  =====================  ===================
+
+Each ``scan_in`` path ends at the first flip-flop of its chain, and six of
+the eight chains miss at every corner (worst from ``scan_in[0]`` at SS and
+``scan_in[3]`` at TT and FF). Until the ECO's database is taken, give
+``scan_in`` enough delay outside the block to cover the hold figures in
+the port timing below. The ``D`` endpoints are functional paths between
+registers, which a flip-flop does not capture while ``scan_en`` is high.
+They would count in a capture cycle, which neither mode of the
+constraints times.
+
+Port timing
+-----------
+
+The budgets are those of the constraints, and they count from the mean
+arrival of the port's clock at the block's registers. The measured figures
+are those of the Liberty views, and they count from the rising edge of the
+related pin at the block's pin. Where a port of a divided clock has
+``clk_core`` as its related pin, the figure counts from the ``clk_core``
+edge at which that divided clock rises. The views give each output only
+its late clock-to-output time at each corner, so the FF figure is the late
+one at FF. The earliest output change is earlier, so leave margin when you
+check hold at your registers against it. The full table with every pin's
+position is the pin order (``doc/pin_order.rst``).
+
+.. include:: integration_timing.rst
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. The block releases it through
-one synchronizer per clock domain. The first RX word that it accepts is the
-one in the ``clk_div4`` cycle that ends at the third ``clk_div4`` rising
-edge after ``rst_n`` rises, and no port takes a word before that.
+``rst_n`` is asynchronous and active low. Hold it low for at least 80
+``clk_core`` cycles, with a ``div_sync`` pulse as described above, and
+release it at least 100 ps away from a ``clk_core`` rising edge. The
+synchronizers sit on leaves of their trees, so that edge is the one at the
+synchronizers, about a mean tree delay after the edge at the pin. It is
+asserted at once in every domain and released through one two-flip-flop
+synchronizer per domain (``u_reset_core``, ``u_reset_div2``,
+``u_reset_div4``), each at the third rising edge of its own clock after
+``rst_n`` rises. The divider is never reset and keeps running. There is
+one reset input, so no domain can be reset alone. What a reset clears is
+given in the specification (section Resets).
 
-Test mode
----------
+===============  ============  ===================================================
+Ports            Domain        While the domain is in reset
+===============  ============  ===================================================
+``ref_*``        ``clk_div2``  ignored, and after release until the first type-0
+                               RX sample is accepted
+``rx_*``         ``clk_div4``  ignored, up to the first word that the interface
+                               description (section Reset) names
+``clean_*``      ``clk_div4``  ``clean_valid`` low and ``clean_i``, ``clean_q``
+                               zero from the first ``clk_div4`` rising edge after
+                               ``rst_n`` falls
+``div_sync``     divider       sampled as always, and a pulse loads ``count``
+===============  ============  ===================================================
 
-In shift mode hold ``test_mode`` and ``scan_en`` at 1 and clock
-``scan_clk`` at up to 100 MHz. The 8 chains run from ``scan_in[i]`` to
-``scan_out[i]``. Each chain lies within one functional clock domain, and
-the chain data is inverted once for every flip-flop, because the scan
-flip-flop has only an inverted output.
+In test mode the synchronizers pass ``rst_n`` straight to every domain.
+The reset acts through the functional inputs of the scan flip-flops, so it
+does not disturb a shift, and the shift constraints expect ``rst_n`` to be
+held constant.
+
+The 20-reset simulation (``tests/reset20/run.sh``) checks these rules from
+random divider states: the east pins read zero from 12 core cycles after
+``rst_n`` falls, the divided clocks rise at E0 + 4k and E0 + 2k after every
+reset, and the port-to-port latency stays at 2 ``clk_div4`` cycles.
