@@ -49,11 +49,12 @@ Findings on the plan
      - high
      - ``div_sync`` is first captured by a flip-flop on the balanced
        ``clk_core`` tree, and the divider acts one cycle later.
-     - ``signoff run`` timing and clocks, both modes, every corner, on the
-       routed database of b6fe801: fails. The clock script moved this
-       flip-flop to the root net with the rest of the divider, 346 ps ahead
-       of the mean at SS (``runs/signoff_first.rst``). Open until the
-       script leaves it on the tree.
+     - ``signoff run`` clocks, both modes, every corner, on the final
+       database of 8e5ee3a (``runs/closing.rst``): passes. The register
+       sits on a leaf of the ``clk_core`` tree, 7.1 ps from the mean at SS
+       against 50 ps. Bench run ``divsync``, ``tests/reset20`` and gate
+       simulation of every run pass in the same run. In b6fe801 the clock
+       script had moved it to the root net, 346 ps ahead of the mean.
    * - R4
      - Reset leaves the active RAM and the delay RAM in use. A gate
        simulation from random memories reads random coefficients and
@@ -67,7 +68,8 @@ Findings on the plan
        first cycle after release, then a hop to group 0 (passes). Gate
        simulation of every bench run from three random starts and from all
        ones, on the synthesized and the routed netlist, passes in
-       ``signoff run`` (``runs/signoff_first.rst``).
+       ``signoff run`` (``runs/signoff_first.rst``, and on the final
+       database of 8e5ee3a in ``runs/closing.rst``).
    * - R5
      - The decimation phase follows the release of the ``clk_div2`` reset
        synchronizer, which has no fixed relation to the receive slot, so

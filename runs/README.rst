@@ -21,6 +21,10 @@ b6fe801     sign-off      8          +18.5     0.00      -111.5      0         0
 3d9b65d     detail route  8          not run   not run   not run     0         0          not run     ``reproduction.rst``
 E2          global route  4          -9.3      -0.02     met         0         not run    not run     ``clock_tree_closure.rst``
 E5          global route  4          -9.3      -0.02     met         0         not run    not run     ``clock_tree_closure.rst``
+7194358     global route  8          -9.1      -0.02     met         0         not run    not read    ``closing.rst``
+7194358     detail route  8          not run   not run   not run     0         0          not read    ``closing.rst``
+297215e     ECO           8          not run   not run   not run     0         28 open    not read    ``closing.rst``
+8e5ee3a     sign-off      8          +17.4     0.00      -45.9       0         0          13,426      ``closing.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -29,4 +33,5 @@ row is the command's own timing of the routed database at SS, TT and FF in
 both modes; its hold figure is the shift mode's, and its DRC count is the
 router's (the kit deck's markers are in the record). Rows E2 and E5 are
 trial states of the clock scripts on the placement of b6fe801, between
-b6fe801 and bfeebe7, kept in ``clock_tree_closure.rst``.
+b6fe801 and bfeebe7, kept in ``clock_tree_closure.rst``. The area of the
+8e5ee3a sign-off row is the command's cell area, without taps and macros.

@@ -1,16 +1,16 @@
 name,figure,value
 tlc,bench_cycles_per_sample,64
 tlc,bench_latency_div4_cycles,2
-tlc,cell_area_um2,13589.2
+tlc,cell_area_um2,13426
 tlc,core_area_um2,35565.4
 tlc,die_area_um2,37309.9
 tlc,excepted_endpoints,10576
 tlc,exceptions,14
-tlc,hold_slack_ns,-0.111477
+tlc,hold_slack_ns,-0.045907
 tlc,max_delays_ns,8
 tlc,period_ns,1
-tlc,power_mw,64.6967
-tlc,setup_slack_ns,0.018505
+tlc,power_mw,65.8471
+tlc,setup_slack_ns,0.01742
 tlc,synth_cells,93037
 tlc,timed_endpoints,40893
-tlc,wire_length_um,454563
+tlc,wire_length_um,450232
