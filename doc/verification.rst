@@ -276,7 +276,8 @@ run, 19 of the 20 samples after the phase move in traffic differ in value
 from the model, which counts slots in ``clk_div4`` cycles. Their timing is
 right.
 
-Gate-level runs and coverage have not been run yet.
+Gate simulation of every run and coverage pass in the sign-off of the
+closing run (``runs/closing.rst``).
 
 Mutants
 ~~~~~~~
