@@ -139,11 +139,12 @@ Run                    What it covers                                  Finding o
                        ``FIGURE cycles_per_sample`` and
                        ``FIGURE latency_div4_cycles``
 ``+test=hops``         hop to a never-saved group, back-to-back hops,  R7, S2, hop cases in the interface
-                       return to a saved group, hop to the current     description
-                       group and to a channel of the same group,
-                       hop while disabled, a packet ending in the
+                       return to a saved group, hop to the current     description, warm start of a second
+                       group and to a channel of the same group,       group, valid bits cleared by a reset
+                       hop while disabled, a packet ending in the      in traffic
                        cycle before a sample, hops without an NCO
-                       word
+                       word. Then the case again from a reset in
+                       traffic, with groups 15 and 2 exchanged
 ``+test=config``       every field, codes 5 to 15, channel 95,         configuration words, two words of
                        high data bits, two words of one field in one   one field, type-0 word off the slot
                        packet, a rewritten delay, enable words,        grid, missing samples, reference
@@ -188,6 +189,17 @@ Run                    What it covers                                  Finding o
                        files, because its cleaned samples equal the
                        RX samples
 =====================  ==============================================  ======================================
+
+The hops run plays its case twice. The second pass begins with a reset
+in traffic, and the testbench sends every channel word of group 15
+(channels 30 and 31) as the same channel of group 2 (4 and 5), and the
+other way round. The specification treats every group alike, so the second
+pass is checked against the same ``expected.hex``. The model, run once on
+the exchanged words, gives exactly that file. The second pass saves group
+2, hops away and restores it three times, which the case alone does only
+with group 15. Its hops to groups 5 and 22 also find the sets of the first
+pass in the store RAMs, which the valid bits cleared by the reset must
+hide.
 
 The generator asserts that each case does what it claims. The hops case
 must cancel at least 6 dB more in the first 20 samples after a return to a
@@ -247,28 +259,34 @@ Results
 -------
 
 The runs below were made by ``signoff run signoff/tlc.toml --only
-design,bench`` with Verilator 5.046 on a clean export of commit ``f7aab51``
-with the step case added, built from the files that ``design.json`` lists,
-the three macro models and ``tb/kit_cells.sv``. Every run passed. The same
-build also passed every run from random initial values
-(``+verilator+rand+reset+2``). The bench check took 14 s, most of it for
-the build, and the runs together took 1.9 s.
+lock,design,bench,coverage,mutants`` with Verilator 5.046 on commit
+``477d332`` with the replay added to the hops run, built from the files
+that ``design.json`` lists, the three macro models and the sign-off's
+models of the two kit cells. Every run passed. A build of the same files
+with the sign-off's Verilator command also passed every run from random
+initial values (``+verilator+rand+reset+1`` and ``+verilator+rand+reset+2``).
+The bench check took 29 s, most of it for the build, and the runs together
+took 1.9 s.
 
 =============  ========  ========  ===========  ==========
 Run            Compared  Timed     clk_div4     Wall time
                          only      cycles
 =============  ========  ========  ===========  ==========
-workload       1100      0         17634        0.45 s
-hops           717       0         11503        0.31 s
-config         270       0         4399         0.11 s
-reset          366       0         5931         0.15 s
-resets         421       0         7105         0.18 s
-divsync        101       20        2017         0.05 s
+workload       1100      0         17634        0.51 s
+hops           1434      0         23006        0.48 s
+config         270       0         4399         0.08 s
+reset          366       0         5931         0.08 s
+resets         421       0         7105         0.17 s
+divsync        101       20        2017         0.07 s
 delay          296       0         4767         0.12 s
-nco            302       0         4863         0.11 s
-fullscale      701       0         11247        0.28 s
-step           384       0         6175         0.16 s
+nco            302       0         4863         0.12 s
+fullscale      701       0         11247        0.18 s
+step           384       0         6175         0.10 s
+testmode       14        0         240          < 0.01 s
 =============  ========  ========  ===========  ==========
+
+The hops run counts both passes. The testmode run counts ``scan_clk``
+edges, each of which is one ``clk_div4`` cycle in test mode.
 
 The workload measures 64 core cycles per cleaned sample and a latency of
 2 ``clk_div4`` cycles, against goals of at most 64 and 4. In the divsync
@@ -276,17 +294,21 @@ run, 19 of the 20 samples after the phase move in traffic differ in value
 from the model, which counts slots in ``clk_div4`` cycles. Their timing is
 right.
 
-Gate simulation of every run and coverage pass in the sign-off of the
-closing run (``runs/closing.rst``).
+Coverage passes in the run above. Gate simulation of every run passed in
+the sign-off of the closing run (``runs/closing.rst``), before the replay
+was added to the hops run, and has not run on the present testbench.
 
 Mutants
 ~~~~~~~
 
-``signoff run signoff/tlc.toml --only mutants`` on commit ``3d9b65d`` with
-the testmode run added catches 26 of the 30 mutants drawn over all modules
-(87%, at least 85 needed) and 17 of the 20 in control logic (85%, at least
-70 needed). The draw and every verdict are the same without the testmode
-run. The step run was added for three survivors of an earlier draw:
+``signoff run signoff/tlc.toml --only lock,design,bench,coverage,mutants``
+on commit ``477d332`` with the replay added to the hops run catches 27 of
+the 30 mutants drawn over all modules (90%, at least 85 needed) and 17 of
+the 20 in control logic (85%, at least 70 needed). Lines and branches are
+covered in full (766 of 766 and 380 of 380). The mutants check took 198 s.
+Without the replay the same draw gave 26 and 17, with 7 survivors.
+
+The step run was added for three survivors of an earlier draw:
 
 * the squarer of chain A loaded with t5 in every cycle but the three load
   cycles, which leaves t5 of chain A at zero,
@@ -297,7 +319,7 @@ run. The step run was added for three survivors of an earlier draw:
   delay.
 
 The step run failed on all three in that draw. In the present draw the
-sign-off names it as the failing run of four mutants, among them the
+sign-off names it as the failing run of three mutants, among them the
 squarer load and the step size taken at every edge.
 
 The testmode run was added for the two survivors in test mode. It checks
@@ -309,57 +331,83 @@ synchronizer, or in ``test_mode | scan_en``, pass it, and so both survivors
 of this draw remain. The scan capture simulation of the netlist catches
 both (see below).
 
-Seven mutants survive. The first is a gap in the cases, and the other six
-change no pin behaviour that the specification defines.
+The replay in the hops run was added for the valid bit of group 2 cleared
+in every core cycle but cycle 9, which loads zeros at a return to group 2.
+No run saved group 2 and came back to it. A copy of the RTL with that
+change, built with the sign-off's Verilator command, fails the hops run at
+line 8529 of the replay, 8 slots after the first return to group 2. The
+model, with group 2 loading zeros, first differs at the same line. The
+sign-off now names the hops run as the failing run of this mutant.
+
+Six mutants survive. None of them changes a pin behaviour that the
+specification defines. The ``clk_div4`` domain takes nothing from the other
+two domains but the estimate, so every rule at the east pins but the value
+of an enabled cleaned sample is made in that domain from the RX pins and
+``rst_n``. All six act outside it.
 
 ======================================  ===========================================================
 Survivor                                Why no run shows it
 ======================================  ===========================================================
-valid bit of group 2 cleared in every   A hop back to group 2 after its set was saved would load
-core cycle but cycle 9                  zeros. No run saves group 2 and comes back to it (the hops
-                                        run comes back only to group 15), so a case needs such a
-                                        return.
 bit 15 of p stuck at 0 in the scaler    The mixer output is at most 2895 per part, the CIC output
 of chain A                              at most 4 times that and the halfband output at most 612/512
                                         times the CIC output, so a delayed word part is at most
-                                        13,842 and p at most 5,847. Bits 13 to 15 of p are never 1.
+                                        13,842 and p at most 5,847. Reads before v give zero, so x
+                                        is never an older RAM word. Bits 13 to 15 of p are never 1.
 second stage of the ``clk_div2`` reset  It only delays the assertion of the ``clk_div2`` reset by one
 synchronizer not cleared by ``rst_n``   ``clk_div2`` edge. The release is unchanged, and the 80-cycle
                                         minimum reset clears the front end long before it ends. The
                                         extra edge can write one delay RAM word, which is rewritten
                                         before any read uses it. Only an ``rst_n`` pulse shorter
                                         than one ``clk_div2`` cycle, which the specification
-                                        forbids, would show it.
+                                        forbids, would show it. In test mode the synchronizer is
+                                        bypassed.
 ``test_mode`` stuck at 0 in             It differs only in test mode with ``scan_en`` low, where the
-``test_mode | scan_en``                 gated registers then hold while their enable is low. None of
-                                        them reaches the east pins but through the estimate, which
-                                        the interface description leaves undefined in test mode.
-                                        The scan shift simulation keeps ``scan_en`` high.
+``test_mode | scan_en``                 gated registers of the front end, the basis unit and the
+                                        lanes then hold while their enable is low. They reach the
+                                        east pins only through the estimate, and the interface
+                                        description leaves cleaned values that depend on the
+                                        estimate undefined in test mode. A test would need a rule
+                                        for them that it does not give. The scan shift simulation
+                                        keeps ``scan_en`` high.
 ``test_mode`` stuck at 0 in the         The ``clk_div2`` domain then leaves reset two ``scan_clk``
-bypass of the ``clk_div2``              edges after ``rst_n`` rises in test mode. It reaches the
-reset synchronizer                      pins only through the front end and the estimate, and the
-                                        front end waits for a start from the core, which comes
-                                        later. In shift every flip-flop takes its scan input and
-                                        the RTL ties ``scan_out`` low.
-halfband step counter not cleared by    A start always comes at core cycle 12 of a slot, when 4 of
-the front-end start                     the 24 steps are left. Those steps multiply the ring and the
+bypass of the ``clk_div2``              edges after ``rst_n`` rises in test mode instead of at the
+reset synchronizer                      first. That domain holds the front end and its start
+                                        register, which reach the east pins only through the
+                                        estimate, undefined in test mode as above. The front end
+                                        also waits for a start from the core, which comes later.
+                                        In shift every flip-flop takes its scan input and the RTL
+                                        ties ``scan_out`` low.
+halfband step counter not cleared by    The first start after a reset finds the counter idle. Every
+the front-end start                     later start comes at core cycle 12 of a slot, when 4 of the
+                                        24 steps are left. Those steps multiply the ring and the
                                         older even sample, which the start has cleared, so they add
                                         zeros to partial sums that are zero, and the next odd shift
-                                        restarts the count as before. The halfband word matched in
-                                        every cycle of the hops, reset and nco runs.
-clock gate of lane 1 always enabled     The extra edges fall after the pass has drained, when
-                                        every register on that clock either holds through its own
-                                        enable or is written again before the next pass uses it.
-                                        With the gates of both lanes always enabled, the partial
-                                        sums, the RAM enables and addresses, and the write data of
-                                        every enabled write matched in every core cycle of the
-                                        hops, reset and nco runs.
+                                        restarts the count as before. Only a ``div_sync`` phase move
+                                        in traffic or test mode can move a start against the steps,
+                                        and cleaned values that depend on the estimate are
+                                        undefined in both. The halfband word matched at every
+                                        ``clk_div2`` edge of the hops, reset, resets, nco and step
+                                        runs.
+clock gate of lane 1 always enabled     The gate is open from core cycle 10 to 42 of every slot and
+                                        in reset, a window that the core cycle counter sets, so no
+                                        input moves it. By its last edge the lane's read,
+                                        write-back, accumulate and store controls are back at their
+                                        idle values, which hold until the next pass start. Every
+                                        other register on that clock then feeds only idle RAM pins
+                                        or partial sums that hold, and is loaded again before the
+                                        next pass reads it. In test mode the gate is open in both
+                                        forms. The partial sums and the RAM pins of lane 1 matched
+                                        in every core cycle of the hops, reset, resets, nco and
+                                        step runs.
 ======================================  ===========================================================
 
-The matches in the last two rows come from a copy of the RTL with the
-change made by hand and a print of the named signals, which is not kept.
-The copies of the RTL that were run on the testmode run, one for each
-change, are not kept either.
+Copies of the RTL with each of these six changes made by hand, built with
+the sign-off's Verilator command, pass all eleven runs. The matches in the
+last two rows compare prints of the named signals from such a copy with
+those of the unchanged RTL. They differ only at the first core edge, before
+reset has acted, where the two builds start from different random values.
+The same prints showed the lane controls idle at core cycle 43 of every
+slot. The copies and the prints are not kept.
 
 Scan capture
 ~~~~~~~~~~~~

@@ -8,6 +8,15 @@ module tlc_tb;
   localparam int ErrorLimit = 8;
   localparam int ProgressLines = 4096;
 
+  // Replay of the hops case with two groups exchanged
+  // The specification treats every hop group alike, so the case keeps its
+  // expected pins when the hop channels of group 15 are sent as those of
+  // group 2 and back. The replay then saves group 2, hops away and restores
+  // it, which the case itself does only with group 15.
+  localparam string ReplayCase = "hops";
+  localparam logic [5:0] ReplayGroup = 6'd15;
+  localparam logic [5:0] ReplayOther = 6'd2;
+
   // Checks of one clk_div4 cycle at the east pins
   localparam logic [3:0] ModeIgnore = 4'd0;
   localparam logic [3:0] ModeIdle = 4'd1;
@@ -74,6 +83,7 @@ module tlc_tb;
   int line_count;
   int phase_count;
   int first_sync;
+  int passes;
   logic print_figures;
 
   // Divider and core reset as the specification describes them
@@ -167,6 +177,18 @@ module tlc_tb;
     end
   endtask
 
+  // Exchange the hop channels of the two replay groups in a channel word
+  // The channel is rx_q[6:0], so its group is rx_q[6:1], and the channel
+  // within the group stays as it was.
+  function automatic logic [139:0] exchange_groups(logic [139:0] word);
+    logic [5:0] group;
+    group = word[110:105];
+    if (word[128] && word[127:124] == 4'd0 && (group == ReplayGroup || group == ReplayOther)) begin
+      word[110:105] = (group == ReplayGroup) ? ReplayOther : ReplayGroup;
+    end
+    return word;
+  endfunction
+
   task automatic drive_reference(logic [51:0] sample);
     ref_a_valid = sample[49];
     ref_b_valid = sample[48];
@@ -232,6 +254,7 @@ module tlc_tb;
     int next_sync = first_sync;
     int reset_change = -1;
     int next_phase_index = 1;
+    int pass = 0;
     logic reset_target = 1'b0;
     logic in_reset;
     logic second_pending = 1'b0;
@@ -281,6 +304,16 @@ module tlc_tb;
           line_end = sampled;
         end
         line++;
+
+        // Replay the case from a reset in traffic
+        if (line == line_count && pass + 1 < passes) begin
+          pass++;
+          line = 0;
+          next_phase_index = 1;
+          last_sample_line = -1000;
+          $display("line %0d: replay %0d from a reset in traffic, hop channels of groups %0d and %0d exchanged",
+                   line_count, pass, ReplayGroup, ReplayOther);
+        end
         if (line == line_count) begin
           finish_run(line);
         end
@@ -289,8 +322,11 @@ module tlc_tb;
         end
         line_start = core_cycle;
         word = stimulus[line + 1];
+        if (pass > 0) begin
+          word = exchange_groups(word);
+        end
         while (next_phase_index <= phase_count && int'(phases[next_phase_index][415:384]) == line) begin
-          $display("line %0d: %0s", line, phases[next_phase_index][383:0]);
+          $display("line %0d: %0s%0s", line, pass > 0 ? "replay, " : "", phases[next_phase_index][383:0]);
           next_phase_index++;
         end
         if (line % ProgressLines == 0 && line != 0) begin
@@ -488,6 +524,7 @@ module tlc_tb;
       run_test_mode();
     end else begin
       load_case();
+      passes = (test_name == ReplayCase) ? 2 : 1;
       $display("test %s: %0d clk_div4 cycles, clk_core period %0g ns, first div_sync pulse at core cycle %0d",
                test_name, line_count, period_ns, first_sync);
 
@@ -495,9 +532,9 @@ module tlc_tb;
       fork
         forever #(period_ns / 2.0) clk_core = ~clk_core;
         begin
-          #(period_ns * (first_sync + 64 + 8 * line_count));
+          #(period_ns * (first_sync + 64 + 8 * line_count * passes));
           $display("BENCH FAIL %s: watchdog expired after %0d core cycles", test_name,
-                   first_sync + 64 + 8 * line_count);
+                   first_sync + 64 + 8 * line_count * passes);
           $finish;
         end
       join_none
