@@ -38,11 +38,15 @@ floorplan_inputs = $(WORK)/1_synth.v constraints/tlc_func.sdc flow/tlc/config.mk
 	flow/tlc/floorplan.tcl flow/lib/scan_swap.tcl flow/tlc/pdn.tcl flow/lib/check_supplies.tcl
 place_inputs = $(WORK)/2_floorplan.odb flow/tlc/config.mk flow/tlc/place.tcl flow/lib/scan_stitch.tcl \
 	flow/tlc/resize_pre.tcl flow/tlc/resize_post.tcl
+shift_inputs = constraints/tlc_shift.sdc flow/tlc/eco.tcl flow/eco/session.tcl flow/eco/flow_shift.tcl \
+	flow/eco/timing.tcl
 cts_inputs = $(WORK)/3_place.odb flow/tlc/config.mk flow/tlc/late.mk constraints/tlc_func.sdc \
-	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl
-grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl
+	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl \
+	flow/lib/scan_restitch.tcl $(shift_inputs)
+grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl \
+	flow/tlc/route_post.tcl constraints/tlc_func.sdc $(shift_inputs)
 route_inputs = $(WORK)/5_1_grt.odb flow/tlc/config.mk flow/tlc/late.mk
-final_inputs = $(WORK)/5_route.odb flow/tlc/config.mk flow/tlc/late.mk
+final_inputs = $(WORK)/5_eco.odb flow/tlc/config.mk flow/tlc/late.mk
 
 # Bring each stage's database up to date before hashing it for the next
 $(WORK)/stamps/floorplan.hash: $(WORK)/1_synth.v
@@ -50,7 +54,7 @@ $(WORK)/stamps/place.hash: $(WORK)/2_floorplan.odb
 $(WORK)/stamps/cts.hash: $(WORK)/3_place.odb
 $(WORK)/stamps/grt.hash: $(WORK)/4_cts.odb
 $(WORK)/stamps/route.hash: $(WORK)/5_1_grt.odb
-$(WORK)/stamps/final.hash: $(WORK)/5_route.odb
+$(WORK)/stamps/final.hash: $(WORK)/5_eco.odb
 
 # Record the hash of a stage's inputs, touching the stamp only when it changes
 $(WORK)/stamps/%.hash: FORCE
@@ -76,14 +80,35 @@ $(WORK)/3_place.odb: $(WORK)/stamps/place.hash
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
 
-# Clock trees, balance and repair with the tree built
+# Sessions of one mode on the flow's databases
+# A session cannot drop one mode's constraints for the other's, so the
+# shift repair after each stage, and the functional timing after it, run
+# in sessions of their own (flow/tlc/eco.tcl).
+SESSION = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl ECO_REPORT=shift_repair.rpt
+
+# Clock trees, balance and repair with the tree built, then shift hold
 $(WORK)/4_cts.odb: $(WORK)/stamps/cts.hash
 	$(ORFS) do-cts
+	rm -f $(WORK)/reports/asap7/tlc/base/shift_repair.rpt
+	$(SESSION) RUN_LOG_NAME_STEM=4_2_shift run ECO_STEP=flow_shift ECO_STAGE=cts ECO_CORNERS='slow fast' \
+		ECO_ODB=$(RESULTS)/4_cts.odb ECO_SPEF=placement ECO_OUT=$(RESULTS)/4_2_shift.odb
+	cp $(RESULTS)/4_2_shift.odb $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/4_cts.odb $@
 
-# Global routing with repair and antenna diodes
+# Global routing with repair, then shift hold, then functional timing
+# alone at each corner
 $(WORK)/5_1_grt.odb: $(WORK)/stamps/grt.hash
 	$(ORFS) do-5_1_grt
+	$(SESSION) RUN_LOG_NAME_STEM=5_1_shift run ECO_STEP=flow_shift ECO_STAGE=grt ECO_CORNERS='slow fast' \
+		ECO_ODB=$(RESULTS)/5_1_grt.odb ECO_SPEF=global_route ECO_OUT=$(RESULTS)/5_1_shift.odb
+	cp $(RESULTS)/5_1_shift.odb $(RESULTS)/5_1_grt.odb
+	for corner in slow fast; do \
+	  $(SESSION) RUN_LOG_NAME_STEM=5_1_func_$$corner run ECO_STEP=timing ECO_STAGE=grt ECO_MODE=func ECO_CORNERS=$$corner \
+	    ECO_ODB=$(RESULTS)/5_1_grt.odb ECO_SPEF=global_route || exit 1; \
+	done
+	$(SESSION) RUN_LOG_NAME_STEM=5_1_case_nets run ECO_STEP=case_nets ECO_CORNERS=slow \
+		ECO_ODB=$(RESULTS)/5_1_grt.odb ECO_SPEF=global_route
+	cat $(WORK)/reports/asap7/tlc/base/shift_repair.rpt
 	cp $(RESULTS)/5_1_grt.odb $@
 
 # Detailed routing and filler cells
@@ -92,16 +117,15 @@ $(WORK)/5_route.odb: $(WORK)/stamps/route.hash
 	cp $(RESULTS)/5_route.odb $@
 
 # ECO on the routed database
-# Its routing session left 28 nets unrouted in the closing run (FLW-0983),
-# so the final stage is built from the routed database until that is mended.
 include flow/eco/eco.mk
 
 # Final database, netlist and GDS
+# The final stage runs in the ECO's folder, from its database.
 $(WORK)/6_final.odb: $(WORK)/stamps/final.hash
-	$(ORFS) do-finish do-gds
-	cp $(RESULTS)/6_final.gds $(WORK)/6_final.gds
-	cp $(RESULTS)/6_final.v $(WORK)/6_final.v
-	cp $(RESULTS)/6_final.odb $@
+	$(ECO_ORFS) do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(WORK)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.v $(WORK)/6_final.v
+	cp $(ECO_RESULTS)/6_final.odb $@
 
 # Hand-off views of the final database
 include flow/views/views.mk

@@ -4,7 +4,8 @@
 ECO_RESULTS = $(WORK)/results/asap7/tlc/eco
 ECO_OBJECTS = $(WORK)/objects/asap7/tlc/eco
 ECO_REPORTS = $(WORK)/reports/asap7/tlc/eco
-ECO_RUN = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_RUN = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
 ECO_CHECK = $(ORFS) FLOW_VARIANT=eco_refuses RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.tcl
 
 eco_inputs = $(WORK)/5_route.odb $(RESULTS)/5_route.sdc flow/tlc/config.mk flow/tlc/late.mk \
@@ -17,6 +18,8 @@ eco: $(WORK)/5_eco.odb
 $(WORK)/stamps/eco.hash: $(WORK)/5_route.odb
 
 # Repair in each mode, then place, route and time the changes
+# Where the routing session fails its check, the final stage takes the
+# routed database without the ECO, and the stage report says so.
 # A session cannot drop one mode's constraints for the other's, so each
 # mode's repair has a session of its own, and the routing session takes up
 # the cells that both tagged. The extraction rewrites the wires of the
@@ -33,15 +36,24 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route run ECO_STEP=route ECO_CORNERS='slow fast' \
+	if $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route run ECO_STEP=route ECO_CORNERS='slow fast' \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
-		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef
+		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef; then \
+	  spef=$(ECO_OBJECTS)/5_route.spef; \
+	else \
+	  echo "route  the ECO left its changes unrouted, so the final stage takes the routed database" \
+	    | tee -a $(ECO_REPORTS)/eco.rpt; \
+	  cp $(WORK)/5_route.odb $(ECO_RESULTS)/5_route.odb; \
+	  spef=$(ECO_OBJECTS)/5_4_eco_input.spef; \
+	fi; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${mode}_$$corner run ECO_STEP=timing ECO_MODE=$$mode \
-	      ECO_CORNERS=$$corner ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_route.spef || exit 1; \
+	      ECO_CORNERS=$$corner ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef || exit 1; \
 	  done; \
-	done
+	done; \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_case_nets run ECO_STEP=case_nets ECO_CORNERS=slow \
+	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cat $(ECO_REPORTS)/eco.rpt
 	cp $(ECO_RESULTS)/5_route.odb $@

@@ -15,63 +15,115 @@ if {$layers ne $wanted} {
   utl::error FLW 991 "The database routes signals on levels $layers, not $wanted."
 }
 puts "Signals on routing levels $layers, clocks on [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
-global_route -start_incremental
 
-# Legalize the changed cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+# Route only where a repair changed cells
+# With no changed cell the wires stand as routed, and only the fillers
+# that the repair sessions removed go back.
+set drc_report ""
+if {[llength $changed]} {
+  global_route -start_incremental
 
-# Hand the changed nets to the incremental router
-# Their wires went in the repair sessions, before this router watched the
-# database. Setting each changed cell down where it stands marks its nets.
-foreach inst $changed {
-  lassign [$inst getLocation] x y
-  $inst setLocation $x $y
-}
-tlc_eco_unroute [tlc_eco_nets $changed]
-log_cmd global_route -end_incremental -verbose
-
-# Route with the flow's settings
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can stop on pins of untouched nets that have no access point
-# (DRT-1231). Those nets lose their wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$arguments} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
-    error $message
-  }
-  set nets {}
-  foreach {match pin} $pins {
-    set net [tlc_eco_pin_net $pin]
-    if {$net eq "NULL"} {
-      utl::error FLW 987 "The router named pin $pin, which the database does not hold."
+  # Legalize the changed cells alone
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
-    lappend nets $net
   }
-  utl::warn FLW 988 "Removed the wires of [tlc_eco_unroute [lsort -unique $nets]] nets at [expr {[llength $pins] / 2}] pins without access, routing again."
+  log_cmd detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Hand the changed nets to the incremental router
+  # Their wires went in the repair sessions, before this router watched the
+  # database, and only a cell that the legalizer moved marks its nets. A
+  # cell set down where it already stands marks nothing, which left 28 nets
+  # without a route in the closing run. Each changed net is marked by
+  # connecting one of its pins again.
+  set nets [tlc_eco_nets $changed]
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  tlc_eco_unroute $nets
+  log_cmd global_route -end_incremental -verbose
+
+  # Guide the nets that the incremental router left without guides
+  # A net whose pins share one routing cell, such as two hold buffers set
+  # side by side, gets no guide from the incremental router, and the
+  # detailed router then leaves it open. Each such net is guided on M1 to
+  # M3 over its cells and one routing cell around them.
+  set grid [$block getGCellGrid]
+  set origin_x [lindex [$grid getGridX] 0]
+  set origin_y [lindex [$grid getGridY] 0]
+  set step_x [expr {[lindex [$grid getGridX] 1] - $origin_x}]
+  set step_y [expr {[lindex [$grid getGridY] 1] - $origin_y}]
+  set die [$block getDieArea]
+  set guided 0
+  foreach net $nets {
+    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set box [[lindex [$net getITerms] 0] getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set x0 [expr {max([$die xMin], $origin_x + (($x0 - $origin_x) / $step_x - 1) * $step_x)}]
+    set y0 [expr {max([$die yMin], $origin_y + (($y0 - $origin_y) / $step_y - 1) * $step_y)}]
+    set x1 [expr {min([$die xMax], $origin_x + (($x1 - $origin_x) / $step_x + 2) * $step_x)}]
+    set y1 [expr {min([$die yMax], $origin_y + (($y1 - $origin_y) / $step_y + 2) * $step_y)}]
+    set tech [ord::get_db_tech]
+    foreach {layer above} {M1 M2 M2 M3 M3 M3} {
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] \
+        [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+      $guide setIsConnectedToTerm [expr {$layer eq "M1"}]
+    }
+    incr guided
+  }
+  tlc_eco_record [format "route  nets guided by hand after the incremental router: %d" $guided]
+
+  # Route with the flow's settings
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # The router can stop on pins of untouched nets that have no access point
+  # (DRT-1231). Those nets lose their wires too, and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+      error $message
+    }
+    set nets {}
+    foreach {match pin} $pins {
+      set net [tlc_eco_pin_net $pin]
+      if {$net eq "NULL"} {
+        utl::error FLW 987 "The router named pin $pin, which the database does not hold."
+      }
+      lappend nets $net
+    }
+    utl::warn FLW 988 "Removed the wires of [tlc_eco_unroute [lsort -unique $nets]] nets at [expr {[llength $pins] / 2}] pins without access, routing again."
+  }
 }
 
 # Fill and connect supplies

@@ -3,9 +3,41 @@
 # Append a line to the stage report and the log
 proc tlc_eco_record {line} {
   puts $line
-  set file [open $::env(REPORTS_DIR)/eco.rpt a]
+  set name eco.rpt
+  if {[info exists ::env(ECO_REPORT)]} {
+    set name $::env(ECO_REPORT)
+  }
+  set file [open $::env(REPORTS_DIR)/$name a]
   puts $file $line
   close $file
+}
+
+# Liberty file to read, with the kit's clock gates mended
+# The falling arc of the kit's clock gates carries a condition that the
+# timer takes as a disabled clock arc while SE is held at 1, which leaves
+# every gated register without a clock in shift mode. The sign-off times
+# those registers, so a copy without the condition is read instead.
+proc tlc_eco_liberty {library} {
+  if {![string match *_SEQ_* [file tail $library]]} {
+    return $library
+  }
+  set file [open $library r]
+  if {[file extension $library] eq ".gz"} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  set count [regsub -all {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+    $text {\1} text]
+  if {!$count} {
+    utl::error FLW 997 "No clock gate condition found in $library."
+  }
+  set copy $::env(OBJECTS_DIR)/[file rootname [file tail [string map {.gz {}} $library]]]_gates.lib
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  puts "[file tail $library]: $count clock gate conditions dropped"
+  return $copy
 }
 
 # Extract the routed wires into a SPEF
@@ -17,12 +49,21 @@ proc tlc_eco_extract {spef} {
   write_spef $spef
 }
 
-# Routed parasitics for every loaded corner
-# The placement estimate is made before the SPEF is read, so that a net
-# which the repair changes, and whose annotation the resizer drops, is
-# estimated from placement rather than timed without wire.
+# Parasitics for every loaded corner
+# Ahead of detailed routing they are estimated from placement or from the
+# global routes. Routed parasitics come from a SPEF, and the placement
+# estimate is made before it is read, so that a net which the repair
+# changes, and whose annotation the resizer drops, is estimated from
+# placement rather than timed without wire.
 proc tlc_eco_parasitics {spef} {
+  if {$spef eq "global_route"} {
+    estimate_parasitics -global_routing
+    return
+  }
   estimate_parasitics -placement
+  if {$spef eq "placement"} {
+    return
+  }
   foreach corner $::tlc_eco_corners {
     read_spef -corner $corner $spef
   }
@@ -240,6 +281,10 @@ proc tlc_eco_check_routed {drc_report} {
   check_placement
   if {![design_is_routed -verbose]} {
     utl::error FLW 983 "Some nets are not routed after the ECO."
+  }
+  if {$drc_report eq ""} {
+    tlc_eco_record "route  no changed cells, so nothing was routed"
+    return
   }
   if {![file exists $drc_report]} {
     utl::error FLW 984 "The router's violation report $drc_report is missing."

@@ -304,6 +304,20 @@ utl::info FLW 968 "Upsized $upsized clock buffers that gave their sinks more tha
 # Delay the crossing registers
 source $::env(FLOW_LIBRARY)/lib/balance_trees.tcl
 
+# Stitch the chains again leaf by leaf
+# Placement stitched them before the trees existed, so most hops crossed
+# from one leaf to another and needed hold buffers.
+source $::env(FLOW_LIBRARY)/lib/scan_restitch.tcl
+
+# Buffer the test enables where the tree left the clock gates
+# test_mode, scan_en and their OR at the clock gates are held by case
+# analysis in both modes, so the resizer skips their nets unless the case
+# analysis is lifted while it repairs.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
+log_cmd repair_design -verbose
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Timing repair with the built tree
 # The constraints are read again with the tree built, so that the port
 # budgets count from the registers' mean clock arrival.

@@ -7,9 +7,10 @@ suppress_message STA 1212
 # Libraries of the session's corners
 set ::tlc_eco_corners $::env(ECO_CORNERS)
 define_corners {*}$::tlc_eco_corners
+file mkdir $::env(OBJECTS_DIR)
 foreach corner $::tlc_eco_corners {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $file
+    read_liberty -corner $corner [tlc_eco_liberty $file]
   }
 }
 

@@ -26,6 +26,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/tlc/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/tlc/route_post.tcl
 
 # Antennas
 # The kit's LEFs carry no antenna rules and no diode cell, so the repair
