@@ -17,7 +17,8 @@ eco: $(WORK)/5_eco.odb
 
 $(WORK)/stamps/eco.hash: $(WORK)/5_route.odb
 
-# Repair in each mode, then place, route and time the changes
+# Repair the clock slew at TT, then each mode, then place, route and time
+# the changes
 # Where the routing session fails its check, the final stage takes the
 # routed database without the ECO, and the stage report says so.
 # A session cannot drop one mode's constraints for the other's, so each
@@ -30,8 +31,10 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_input run ECO_STEP=extract ECO_CORNERS=slow \
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock run ECO_STEP=repair_clock ECO_CORNERS=typ \
+		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_clock.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func run ECO_STEP=repair_func ECO_CORNERS='slow fast' \
-		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_clock.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_func run ECO_STEP=extract ECO_CORNERS=slow \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
@@ -53,6 +56,8 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	  done; \
 	done; \
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_case_nets run ECO_STEP=case_nets ECO_CORNERS=slow \
+	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef && \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_slew run ECO_STEP=clock_slew ECO_CORNERS=typ \
 	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cat $(ECO_REPORTS)/eco.rpt

@@ -113,6 +113,19 @@ proc tlc_eco_figures {mode stage} {
   }
 }
 
+# Worst slew at the clock pins of a net's registers and SRAMs, in ps
+proc tlc_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [sta::pin_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 # Master of every instance
 proc tlc_eco_masters {} {
   set masters [dict create]

@@ -7,9 +7,18 @@ suppress_message STA 1212
 # Libraries of the session's corners
 set ::tlc_eco_corners $::env(ECO_CORNERS)
 define_corners {*}$::tlc_eco_corners
+# The typical corner takes the TT twins of the slow corner's files.
 file mkdir $::env(OBJECTS_DIR)
 foreach corner $::tlc_eco_corners {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
+  if {$corner eq "typ"} {
+    set files [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)]
+  } else {
+    set files $::env([string toupper $corner]_LIB_FILES)
+  }
+  foreach file $files {
+    if {![file exists $file]} {
+      utl::error FLW 1000 "Liberty file $file of the $corner corner is missing."
+    }
     read_liberty -corner $corner [tlc_eco_liberty $file]
   }
 }
