@@ -10,10 +10,11 @@ ports and their functions are listed in the interface description
 (Transmit leakage canceller interface, section Ports).
 
 The figures in the text come from the closing run of commit 8e5ee3a
-(``runs/closing.rst``), whose final database was built from the routed
-database without the ECO stage, and from the RTL, which is unchanged since
-the RTL freeze at 45f98b0. The generated timing tables name the views and
-the commit that they are read from.
+(``runs/closing.rst``) and from the RTL, which is unchanged since the RTL
+freeze at 45f98b0. The scan section comes from the one-call run of 922c653
+(``runs/one_call.rst``), which repairs hold and slew in the flow and stitches
+the chains again after the clock tree. The generated timing tables name the
+views and the commit that they are read from.
 
 Clock root and dividers
 -----------------------
@@ -264,12 +265,12 @@ In shift mode every scan flip-flop runs on ``scan_clk``. The 8 chains run
 from ``scan_in[k]`` to ``scan_out[k]``, and each lies within one functional
 domain. The reset synchronizers and the five divider flip-flops are on no
 chain. The scan flip-flop ``SDFHx1`` has only an inverting output, so a
-chain with an odd number of flip-flops inverts. The chain trace of
-``tests/scan_shift/scan_chains.py`` on the final netlist of the closing run
-gives the table below. The shift simulation of that run stopped before the
-first shift, because its cell models have no ``ICGx1_ASAP7_75t_SL``, so a
-shift through these chains has been simulated only on the routed netlist
-of b6fe801, which has the same lengths.
+chain with an odd number of flip-flops inverts. Within a chain, the flow
+walks one clock leaf's flip-flops before it moves to the next leaf, with
+the leaves in placement order, so the order of the flip-flops follows the
+clock tree and not the RTL. The chain trace of
+``tests/scan_shift/scan_chains.py`` on the final netlist of 922c653 gives
+the table below.
 
 =====  ============  ===========  ==========
 Chain  Domain        Flip-flops   Inverting
@@ -284,28 +285,14 @@ Chain  Domain        Flip-flops   Inverting
 7      ``clk_core``  1376         no
 =====  ============  ===========  ==========
 
-Hold in shift mode is repaired only by the ECO stage (``make eco``), which
-runs a hold repair in each mode on the routed database. Its router left 28
-nets without wires in the closing run, so the final database of the
-closing run was built from the routed database without it, and shift mode
-still misses hold. The sign-off reports:
-
-======  ===================  =====================  ===================
-Corner  Endpoints that miss  ``scan_in`` to ``SI``  Register to ``D``
-======  ===================  =====================  ===================
-SS      35 of 20,330         6, worst -45.9 ps      29, worst -18.5 ps
-TT      50 of 20,330         6, worst -42.9 ps      44, worst -24.7 ps
-FF      56 of 20,330         6, worst -39.5 ps      50, worst -29.7 ps
-======  ===================  =====================  ===================
-
-Each ``scan_in`` path ends at the first flip-flop of its chain, and six of
-the eight chains miss at every corner (worst from ``scan_in[0]`` at SS and
-``scan_in[3]`` at TT and FF). Until the ECO's database is taken, give
-``scan_in`` enough delay outside the block to cover the hold figures in
-the port timing below. The ``D`` endpoints are functional paths between
-registers, which a flip-flop does not capture while ``scan_en`` is high.
-They would count in a capture cycle, which neither mode of the
-constraints times.
+The flow repairs hold in shift mode after the clock tree and after global
+routing. The first hop of each chain has its delay cells beside its
+``scan_in`` buffer, at the block's edge, so ``scan_in`` needs no delay
+outside the block. The sign-off of 922c653 (``runs/one_call.rst``) gives a
+worst shift hold slack of +5.8 ps at SS, +9.6 ps at TT and +8.6 ps at FF
+over every endpoint, ``scan_in`` included. The ``D`` endpoints are timed
+in shift too, although a flip-flop does not capture ``D`` while ``scan_en``
+is high, and they pass as well.
 
 Port timing
 -----------

@@ -423,6 +423,12 @@ at the capture with ``rst_n`` high. The run took 8.7 minutes. Its
 self-test failed the netlist with the clock gates' test enable tied to
 ``scan_en`` (1,768 captured bits differ) and with every synchronizer
 bypass removed (1,405 bits and both cleaned-sample outputs differ), which
-are the netlist forms of the two survivors above. The routed netlist of
-the present flow (``build/tlc/6_final.v``) was not at hand, so the test has
-not run on it.
+are the netlist forms of the two survivors above.
+
+In the one-call run of 922c653 (``runs/one_call.rst``), whose chains follow
+the clock leaves, both patterns passed on its final netlist with seed 1.
+All 19,782 captured bits of the 9,891 scan flip-flops matched, none was left
+undefined by the RTL, and 10 of the 19 clock gates had their enable low at
+the capture with ``rst_n`` high. The scan shift simulation passed on the
+same netlist, with all 8 chains at their traced length and polarity. The
+self-test was not run again on that netlist.

@@ -159,6 +159,7 @@ foreach name {clk_core div_sync} {
 }
 
 # Follow a net to the scan input or scan output that it feeds, past buffers
+# and the delay cells at the chain heads
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -167,7 +168,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }

@@ -25,6 +25,10 @@ E5          global route  4          -9.3      -0.02     met         0         n
 7194358     detail route  8          not run   not run   not run     0         0          not read    ``closing.rst``
 297215e     ECO           8          not run   not run   not run     0         28 open    not read    ``closing.rst``
 8e5ee3a     sign-off      8          +17.4     0.00      -45.9       0         0          13,426      ``closing.rst``
+922c653     global route  8          -10.9     -0.02     met         0         not run    not read    ``one_call.rst``
+922c653     detail route  8          not run   not run   not run     0         0          not read    ``one_call.rst``
+922c653     ECO           8          +17.9     0.00      +8.3        0         no change  not read    ``one_call.rst``
+922c653     sign-off      8          +17.9     0.00      +5.8        0         1          13,437      ``one_call.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -34,4 +38,7 @@ both modes; its hold figure is the shift mode's, and its DRC count is the
 router's (the kit deck's markers are in the record). Rows E2 and E5 are
 trial states of the clock scripts on the placement of b6fe801, between
 b6fe801 and bfeebe7, kept in ``clock_tree_closure.rst``. The area of the
-8e5ee3a sign-off row is the command's cell area, without taps and macros.
+sign-off rows is the command's cell area, without taps and macros. The
+922c653 rows come from one ``make signoff`` call; its global-route row is
+the functional timing at SS in a session of that corner alone, and its ECO
+row the ECO's timing of the routed database, which it left unchanged.
