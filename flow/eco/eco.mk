@@ -33,8 +33,10 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock run ECO_STEP=repair_clock ECO_CORNERS=typ \
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_clock.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_clock run ECO_STEP=extract ECO_CORNERS=slow \
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_clock.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_clock.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func run ECO_STEP=repair_func ECO_CORNERS='slow fast' \
-		ECO_ODB=$(ECO_RESULTS)/5_4_eco_clock.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_clock.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_clock.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_func run ECO_STEP=extract ECO_CORNERS=slow \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
