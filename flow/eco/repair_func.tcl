@@ -12,15 +12,22 @@ tlc_eco_figures func "input, both corners"
 remove_fillers
 set masters [tlc_eco_masters]
 
-# Repair slew, capacitance and fanout
-log_cmd repair_design
-
-# Buffer the clock gates' test enable
+# Repair slew, capacitance and fanout where a limit is missed
 # test_mode | scan_en drives the SE pins of the clock gates and is held by
-# case analysis in both modes, so the resizer leaves its net alone. The
-# case analysis is lifted while it repairs, as in placement for scan_en.
+# case analysis in both modes, so the case analysis is lifted while the
+# misses are counted and repaired. The repair runs only where a slew limit
+# is missed, because on a database with split clock leaves it stops with
+# EST-0104 (inconsistent parasitics state).
 unset_case_analysis [get_ports {test_mode scan_en}]
-log_cmd repair_design
+set misses 0
+foreach corner $::tlc_eco_corners {
+  incr misses [tlc_eco_slew_misses $corner]
+}
+if {$misses} {
+  log_cmd repair_design
+} else {
+  tlc_eco_record "func   no slew miss with the case analysis lifted, so no slew repair"
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Repair hold
