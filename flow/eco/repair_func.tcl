@@ -9,8 +9,12 @@ tlc_eco_constraints func
 tlc_eco_figures func "input, both corners"
 
 # Note every cell but the fillers
+# Removing the fillers leaves the estimator with nets to update, which
+# stops the resizer with EST-0104 on a database whose clock leaves were
+# split, so the parasitics are read again.
 remove_fillers
 set masters [tlc_eco_masters]
+tlc_eco_parasitics $::env(ECO_SPEF)
 
 # Repair slew, capacitance and fanout where a limit is missed
 # test_mode | scan_en drives the SE pins of the clock gates and is held by
