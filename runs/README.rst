@@ -29,6 +29,7 @@ E5          global route  4          -9.3      -0.02     met         0         n
 922c653     detail route  8          not run   not run   not run     0         0          not read    ``one_call.rst``
 922c653     ECO           8          +17.9     0.00      +8.3        0         no change  not read    ``one_call.rst``
 922c653     sign-off      8          +17.9     0.00      +5.8        0         1          13,437      ``one_call.rst``
+242f325     ECO           8          +9.2      0.00      +8.3        0         stopped    not read    ``one_call.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are

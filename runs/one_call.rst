@@ -215,6 +215,33 @@ changed net then had guides (28 by hand). A detailed route of that test
 was stopped in its second pass, to keep memory for this run, so the fix
 has not yet routed. This run changed no cell in its ECO.
 
+Second call with the clock leaves split
+---------------------------------------
+
+``make signoff`` ran again in one call from a clean checkout of 242f325,
+which adds the ECO step that splits slow clock leaves and empties the
+pending list. The stages up to the routed database came out as those of
+922c653. The ECO split the slow leaf (5 of its 11 loads to a twin buffer)
+and one other at 55.8 ps, and then the functional repair stopped::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The functional session had read the routed SPEF of the database before the
+split. Three changes followed, each run again in the same folder with
+``make eco``: an extraction of the split database for the functional
+session (5b536be), the slew repair only where a limit is missed (e9d8587),
+and the parasitics read again after the fillers are removed (fb733d7).
+With the first two the same error came at the hold repair. With the third,
+the functional session on the split database ran through, with no hold
+miss left at a margin of 5 ps (setup +9.2 ps at SS, hold +8.3 ps at FF,
+both corners loaded).
+
+The ECO with all three fixes was then run again in the same folder. Its
+functional and shift sessions found nothing to repair after the split
+(shift hold +8.0 ps at SS and +8.6 ps at FF), and its router took up the
+two twin buffers and the two split drivers, with no net left for a guide
+by hand. The detailed route of that session had not ended when this record was written, so the routed clock slew is not known.
+
 Project scripts
 ---------------
 
