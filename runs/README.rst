@@ -29,7 +29,7 @@ E5          global route  4          -9.3      -0.02     met         0         n
 922c653     detail route  8          not run   not run   not run     0         0          not read    ``one_call.rst``
 922c653     ECO           8          +17.9     0.00      +8.3        0         no change  not read    ``one_call.rst``
 922c653     sign-off      8          +17.9     0.00      +5.8        0         1          13,437      ``one_call.rst``
-242f325     ECO           8          +9.2      0.00      +8.3        0         stopped    not read    ``one_call.rst``
+242f325     ECO           8          +17.9     0.00      +7.6        0         0          not read    ``one_call.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -42,4 +42,6 @@ b6fe801 and bfeebe7, kept in ``clock_tree_closure.rst``. The area of the
 sign-off rows is the command's cell area, without taps and macros. The
 922c653 rows come from one ``make signoff`` call; its global-route row is
 the functional timing at SS in a session of that corner alone, and its ECO
-row the ECO's timing of the routed database, which it left unchanged.
+row the ECO's timing of the routed database, which it left unchanged. The
+242f325 ECO row is ``make eco`` at fb733d7 in that run's folder, after the
+one-call run stopped in the ECO; its hold figure is the shift mode's at FF.

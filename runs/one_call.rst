@@ -236,11 +236,23 @@ the functional session on the split database ran through, with no hold
 miss left at a margin of 5 ps (setup +9.2 ps at SS, hold +8.3 ps at FF,
 both corners loaded).
 
-The ECO with all three fixes was then run again in the same folder. Its
-functional and shift sessions found nothing to repair after the split
-(shift hold +8.0 ps at SS and +8.6 ps at FF), and its router took up the
-two twin buffers and the two split drivers, with no net left for a guide
-by hand. The detailed route of that session had not ended when this record was written, so the routed clock slew is not known.
+The ECO with all three fixes was then run again in the same folder
+(``make eco`` at fb733d7). Its functional and shift sessions found nothing
+to repair after the split, and its router took up the two twin buffers and
+the two split drivers in 27 minutes with no violation and every net routed
+(none needed a guide by hand). Then, on its own extraction::
+
+    func   fast   routed, alone                         +408.6      +8.0      0      0
+    shift  fast   routed, alone                        +4497.1      +7.6      0      0
+    clock  typ    worst slew at clock sinks 75.0 ps (clknet_1_0__leaf_u_frontend.u_halfband.g_part\[1\].partial_clk), 1 nets over 60 ps
+
+So the split took the leaf from 99.7 to 75.0 ps, but not under 60 ps: the
+six loads that stayed on the old buffer are again routed long. The cause of
+the long route is not found, and the sign-off was not run on this
+database. On the same database ``make eco-refuses`` refused all three
+planted faults (an unrouted net, a router violation and a missing report).
+After routing, the case-held cones reached 261.4 ps at SS (``test_mode`` and
+``rst_n``, 32 pins over 250 ps, none over the 320 ps limit).
 
 Project scripts
 ---------------
