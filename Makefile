@@ -44,7 +44,7 @@ cts_inputs = $(WORK)/3_place.odb flow/tlc/config.mk flow/tlc/late.mk constraints
 	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl \
 	flow/lib/scan_restitch.tcl $(shift_inputs)
 grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl \
-	flow/tlc/route_post.tcl constraints/tlc_func.sdc $(shift_inputs)
+	flow/tlc/route_post.tcl constraints/tlc_func.sdc flow/report_clock_leaves.tcl $(shift_inputs)
 route_inputs = $(WORK)/5_1_grt.odb flow/tlc/config.mk flow/tlc/late.mk
 final_inputs = $(WORK)/5_eco.odb flow/tlc/config.mk flow/tlc/late.mk
 
@@ -108,7 +108,10 @@ $(WORK)/5_1_grt.odb: $(WORK)/stamps/grt.hash
 	done
 	$(SESSION) RUN_LOG_NAME_STEM=5_1_case_nets run ECO_STEP=case_nets ECO_CORNERS=slow \
 		ECO_ODB=$(RESULTS)/5_1_grt.odb ECO_SPEF=global_route
-	cat $(WORK)/reports/asap7/tlc/base/shift_repair.rpt
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_clock_leaves.tcl RUN_LOG_NAME_STEM=5_1_clock_leaves run \
+		TLC_ODB=$(RESULTS)/5_1_grt.odb TLC_PARASITICS=global_route TLC_COUNT=10 \
+		TLC_OUT=$(WORK)/reports/asap7/tlc/base/5_1_clock_leaves.txt
+	cat $(WORK)/reports/asap7/tlc/base/shift_repair.rpt $(WORK)/reports/asap7/tlc/base/5_1_clock_leaves.txt
 	cp $(RESULTS)/5_1_grt.odb $@
 
 # Detailed routing and filler cells
@@ -181,8 +184,10 @@ check-final: $(WORK)/6_final.odb $(FLOW_SETTINGS)
 # target fails at the end if any of them failed.
 OWN_CHECKS = "tests/scan_shift/run.sh --full" tests/scan_capture/run.sh tests/clock_report/run.sh tests/slvt_share/run.sh \
 	tests/views/run.sh tests/fourstate/run.sh tests/reset20/run.sh
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 signoff: $(WORK)/6_final.odb
-	signoff run signoff/tlc.toml --out build/signoff/tlc -j 4; \
+	signoff run signoff/tlc.toml --out build/signoff/tlc -j 4 $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

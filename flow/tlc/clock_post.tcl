@@ -162,6 +162,144 @@ foreach mux {u_div2_mux u_div4_mux} {
   tlc_split $net $loads BUFx16f_ASAP7_75t_L clock_[string range $mux 2 end]_tree $mux_x [expr {$mux_y + 2 * $row_height}]
 }
 
+# Shape the register leaves
+# Only the trunk nets take the clock layers M6 and M7 in global routing; a
+# net that drives register clock pins is a leaf and is routed on the signal
+# layers, where the routes stay on M2 to M4 at about three times the
+# resistance of M6. In the first one-call run a leaf buffer stood on the far
+# side of the delay RAM from nine of its ten registers, its wire went round
+# the macro's end on M2 to M4 (100 um, 3.5 kOhm) and its far sinks saw
+# 99.7 ps at TT. Each leaf is therefore kept short, and the distance is
+# left to the net above it:
+# - sinks on both sides of a macro that spans their box go to one buffer
+#   for each side;
+# - sinks spread over more than 60 um along one axis are split at the median;
+# - each leaf buffer stands at the centre of its sinks, with the tree
+#   builder's dummy loads beside it.
+# A new buffer is the driver's twin, fed from the driver's input net.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc tlc_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+proc tlc_span {iterms axis} {
+  set values [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [tlc_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  # The buffers that this hook placed by hand keep their places
+  if {[string match clock_* [[$driver getInst] getName]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+}
+set moved_leaves 0
+set split_leaves 0
+set twins 0
+foreach net $leaves {
+  set driver_inst [[tlc_driver $net] getInst]
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} continue
+
+  # Sides of a macro that spans the box of the sinks and the driver
+  lassign [$driver_inst getLocation] dx dy
+  set xs [concat $dx [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [concat $dy [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set groups [list $sinks]
+  foreach box $macro_boxes {
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[$box yMin] <= $y0 && [$box yMax] >= $y1} {
+      set axis 0
+      set low [$box xMin]
+    } elseif {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      set axis 1
+      set low [$box yMin]
+    } else {
+      continue
+    }
+    set before [lmap iterm $sinks {
+      if {[lindex [[$iterm getInst] getLocation] $axis] < $low} { set iterm } else continue
+    }]
+    set after [lmap iterm $sinks {
+      if {[lindex [[$iterm getInst] getLocation] $axis] >= $low} { set iterm } else continue
+    }]
+    if {[llength $before] && [llength $after]} {
+      set groups [list $before $after]
+    }
+    break
+  }
+
+  # Spread along one axis
+  if {[llength $groups] == 1 && [llength $sinks] >= 4} {
+    set wide [expr {[tlc_span $sinks 0] >= [tlc_span $sinks 1] ? 0 : 1}]
+    if {[tlc_span $sinks $wide] > 60 * $dbu} {
+      set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+      }} $wide] $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+    }
+  }
+
+  # The largest group keeps the driver; each other group gets a twin
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+  set input [[$driver_inst findITerm A] getNet]
+  foreach group [lrange $groups 1 end] {
+    lassign [tlc_centre $group] cx cy
+    incr twins
+    set twin [tlc_split $net $group [[$driver_inst getMaster] getName] clock_leaf_twin_$twins $cx $cy]
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect $input
+  }
+  lassign [tlc_centre [lindex $groups 0]] cx cy
+  if {[llength $groups] > 1} {
+    incr split_leaves
+  }
+  if {[llength $groups] > 1 || abs($cx - $dx) + abs($cy - $dy) > 15 * $dbu} {
+    $driver_inst setLocation $cx $cy
+    foreach dummy $dummies {
+      $dummy setLocation $cx [expr {$cy + $row_height}]
+    }
+    incr moved_leaves
+  }
+}
+utl::info FLW 969 "Shaped [llength $leaves] register leaves: split $split_leaves with $twins new buffers, moved $moved_leaves drivers to the centre of their sinks."
+
 # SRAM clock pins on the register tree
 # Each SRAM gets two buffers of its own. A BUFx16f beside its clock pins
 # drives their load, and a BUFx12 beside the buffer one level above the
