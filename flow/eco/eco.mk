@@ -10,15 +10,17 @@ ECO_CHECK = $(ORFS) FLOW_VARIANT=eco_refuses RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.t
 
 eco_inputs = $(WORK)/5_route.odb $(RESULTS)/5_route.sdc flow/tlc/config.mk flow/tlc/late.mk \
 	constraints/tlc_func.sdc constraints/tlc_shift.sdc \
-	flow/tlc/eco.tcl $(sort $(wildcard flow/eco/*.tcl)) flow/eco/eco.mk
+	flow/tlc/eco.tcl $(sort $(wildcard flow/eco/*.tcl)) flow/eco/eco.mk flow/lib/route_check.tcl \
+	flow/report_clock_leaves.tcl
 
 .PHONY: eco eco-refuses
 eco: $(WORK)/5_eco.odb
 
 $(WORK)/stamps/eco.hash: $(WORK)/5_route.odb
 
-# Repair the clock slew at TT, then each mode, then place, route and time
-# the changes
+# Repair the clock slew at TT, then each mode, check the repaired database
+# for markers that the detailed router missed, then place, route and time
+# the changes and the nets of those markers
 # Where the routing session fails its check, the final stage takes the
 # routed database without the ECO, and the stage report says so.
 # A session cannot drop one mode's constraints for the other's, so each
@@ -31,6 +33,9 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_input run ECO_STEP=extract ECO_CORNERS=slow \
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_clock_leaves.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_leaves run \
+		FLOW_VARIANT=eco TLC_ODB=$(WORK)/5_route.odb TLC_PARASITICS=$(ECO_OBJECTS)/5_4_eco_input.spef \
+		TLC_COUNT=10 TLC_OUT=$(ECO_REPORTS)/clock_leaves_routed.txt
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock run ECO_STEP=repair_clock ECO_CORNERS=typ \
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_clock.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_clock run ECO_STEP=extract ECO_CORNERS=slow \
@@ -41,9 +46,11 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift run ECO_STEP=repair_shift ECO_CORNERS='slow fast' \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_func.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_func.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check run ECO_STEP=check ECO_CORNERS=slow \
+		ECO_ODB=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_MISSES=$(ECO_OBJECTS)/5_4_eco_misses.txt
 	if $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route run ECO_STEP=route ECO_CORNERS='slow fast' \
 		ECO_ODB=$(ECO_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(ECO_RESULTS)/5_route.odb \
-		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef; then \
+		ECO_SPEF=$(ECO_OBJECTS)/5_route.spef ECO_MISSES=$(ECO_OBJECTS)/5_4_eco_misses.txt; then \
 	  spef=$(ECO_OBJECTS)/5_route.spef; \
 	else \
 	  echo "route  the ECO left its changes unrouted, so the final stage takes the routed database" \
@@ -62,7 +69,7 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock_slew run ECO_STEP=clock_slew ECO_CORNERS=typ \
 	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cat $(ECO_REPORTS)/eco.rpt
+	cat $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/clock_leaves_routed.txt
 	cp $(ECO_RESULTS)/5_route.odb $@
 
 # Show that the routing check passes the ECO's database and refuses it

@@ -16,11 +16,37 @@ if {$layers ne $wanted} {
 }
 puts "Signals on routing levels $layers, clocks on [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
 
-# Route only where a repair changed cells
-# With no changed cell the wires stand as routed, and only the fillers
-# that the repair sessions removed go back.
+# Nets that the router's own check missed markers on
+# The check session listed them (check.tcl). They lose their wires and are
+# routed again with the changed nets.
+source $::env(FLOW_LIBRARY)/lib/route_check.tcl
+set misses {}
+set file [open $::env(ECO_MISSES) r]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line ne ""} {
+    lappend misses $line
+  }
+}
+close $file
+set marked {}
+foreach marker $misses {
+  foreach name [lindex $marker 6] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 934 "The router's check named net $name, which the database does not hold."
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend marked $net
+  }
+}
+set marked [lsort -unique $marked]
+tlc_eco_record [format "route  nets to route again for markers that the router missed: %d" [llength $marked]]
+
+# Route only where a repair changed cells or a marker was missed
+# With neither, the wires stand as routed, and only the fillers that the
+# repair sessions removed go back.
 set drc_report ""
-if {[llength $changed]} {
+if {[llength $changed] || [llength $marked]} {
   global_route -start_incremental
 
   # Legalize the changed cells alone
@@ -42,9 +68,10 @@ if {[llength $changed]} {
   # cell set down where it already stands marks nothing, which left 28 nets
   # without a route in the closing run. Each changed net is marked by
   # connecting one of its pins again.
-  set nets [tlc_eco_nets $changed]
+  set nets [lsort -unique [concat [tlc_eco_nets $changed] $marked]]
   foreach net $nets {
     set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -123,6 +150,28 @@ if {[llength $changed]} {
       lappend nets $net
     }
     utl::warn FLW 988 "Removed the wires of [tlc_eco_unroute [lsort -unique $nets]] nets at [expr {[llength $pins] / 2}] pins without access, routing again."
+  }
+
+  # Check again where the router had missed markers
+  # Each box spans the tile of a marker and one tile around it.
+  if {[llength $misses]} {
+    lassign [tlc_check_tile] origin_x origin_y tile_x tile_y
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach marker $misses {
+      lassign $marker type layer x0 y0
+      set ix [expr {(round($x0 * $dbu) - $origin_x) / $tile_x}]
+      set iy [expr {(round($y0 * $dbu) - $origin_y) / $tile_y}]
+      lappend boxes [list [expr {max([$die xMin], $origin_x + ($ix - 1) * $tile_x)}] \
+        [expr {max([$die yMin], $origin_y + ($iy - 1) * $tile_y)}] \
+        [expr {min([$die xMax], $origin_x + ($ix + 2) * $tile_x)}] \
+        [expr {min([$die yMax], $origin_y + ($iy + 2) * $tile_y)}]]
+    }
+    set left [tlc_router_misses $::env(OBJECTS_DIR)/5_4_eco_recheck [lsort -unique $boxes]]
+    if {[llength $left]} {
+      utl::warn FLW 935 "[llength $left] markers remain where the router had missed them."
+    }
   }
 }
 

@@ -4,9 +4,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Tree wire estimate
-# The trees are routed on M6 and M7 (route_pre.tcl), so the builder and the
-# repair after it estimate them there rather than on the platform's mean
-# clock wire of 51 ohm/um.
+# The trunk nets are routed on M6 and M7 (route_pre.tcl), so the builder
+# and the repair after it estimate them there rather than on the platform's
+# mean clock wire of 51 ohm/um. The builder takes one value for every
+# level; the leaves, routed on M2 to M4, are then kept short and timed by
+# the steps after the tree (clock_post.tcl), whose placement estimate gives
+# leaf nets the platform's signal value of 32 ohm/um. That is about a fifth
+# below what the leaves are routed at (route_pre.tcl), so the upsizing
+# there keeps a margin, and the leaves are judged again on the global
+# routes, where the estimate follows the routed layers.
 set_wire_rc -clock -layers {M6 M7}
 
 # Divider beside the clock pin
