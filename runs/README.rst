@@ -30,6 +30,10 @@ E5          global route  4          -9.3      -0.02     met         0         n
 922c653     ECO           8          +17.9     0.00      +8.3        0         no change  not read    ``one_call.rst``
 922c653     sign-off      8          +17.9     0.00      +5.8        0         1          13,437      ``one_call.rst``
 242f325     ECO           8          +17.9     0.00      +7.6        0         0          not read    ``one_call.rst``
+ec5e1c6     global route  8          -10.9     not read  met         0         not run    not read    ``release_1_1.rst``
+ec5e1c6     detail route  8          not run   not run   not run     0         0          not read    ``release_1_1.rst``
+ec5e1c6     ECO           8          +19.3     not read  +6.4        0         151 open   not read    ``release_1_1.rst``
+ec5e1c6     sign-off      8          +19.3     0.00      +10.5       0         0          13,454      ``release_1_1.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -45,3 +49,8 @@ the functional timing at SS in a session of that corner alone, and its ECO
 row the ECO's timing of the routed database, which it left unchanged. The
 242f325 ECO row is ``make eco`` at fb733d7 in that run's folder, after the
 one-call run stopped in the ECO; its hold figure is the shift mode's at FF.
+The ec5e1c6 rows come from one ``make signoff SIGNOFF_ARGS=--record``
+call. Its ECO row is the ECO's functional timing of the routed database at
+SS and FF before its routing, which did not converge (151 markers), so the
+final stage took the routed database; its sign-off row's hold figure is
+the shift mode's, and functional hold was +6.4 ps at FF.
