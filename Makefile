@@ -44,7 +44,8 @@ cts_inputs = $(WORK)/3_place.odb flow/tlc/config.mk flow/tlc/late.mk constraints
 	flow/tlc/clock_pre.tcl flow/tlc/clock_post.tcl flow/lib/balance_trees.tcl flow/lib/measure_trees.tcl \
 	flow/lib/scan_restitch.tcl $(shift_inputs)
 grt_inputs = $(WORK)/4_cts.odb flow/tlc/config.mk flow/tlc/late.mk flow/tlc/route_pre.tcl \
-	flow/tlc/route_post.tcl constraints/tlc_func.sdc flow/report_clock_leaves.tcl $(shift_inputs)
+	flow/tlc/route_post.tcl constraints/tlc_func.sdc flow/report_clock_leaves.tcl flow/report_signal_slews.tcl \
+	$(shift_inputs)
 route_inputs = $(WORK)/5_1_grt.odb flow/tlc/config.mk flow/tlc/late.mk
 final_inputs = $(WORK)/5_eco.odb flow/tlc/config.mk flow/tlc/late.mk
 
@@ -111,6 +112,12 @@ $(WORK)/5_1_grt.odb: $(WORK)/stamps/grt.hash
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_clock_leaves.tcl RUN_LOG_NAME_STEM=5_1_clock_leaves run \
 		TLC_ODB=$(RESULTS)/5_1_grt.odb TLC_PARASITICS=global_route TLC_COUNT=10 \
 		TLC_OUT=$(WORK)/reports/asap7/tlc/base/5_1_clock_leaves.txt
+	for corner in SS TT FF; do \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_signal_slews.tcl RUN_LOG_NAME_STEM=5_1_signal_slews_$$corner run \
+	    TLC_ODB=$(RESULTS)/5_1_grt.odb TLC_PARASITICS=global_route TLC_CORNER=$$corner \
+	    TLC_OUT=$(WORK)/reports/asap7/tlc/base/grt_$$corner.tsv > /dev/null & \
+	done; wait
+	for corner in SS TT FF; do grep -q "^Wrote" $(LOGS)/5_1_signal_slews_$$corner.log || exit 1; done
 	cat $(WORK)/reports/asap7/tlc/base/shift_repair.rpt $(WORK)/reports/asap7/tlc/base/5_1_clock_leaves.txt
 	cp $(RESULTS)/5_1_grt.odb $@
 

@@ -11,7 +11,7 @@ ECO_CHECK = $(ORFS) FLOW_VARIANT=eco_refuses RUN_SCRIPT=$(CURDIR)/flow/tlc/eco.t
 eco_inputs = $(WORK)/5_route.odb $(RESULTS)/5_route.sdc flow/tlc/config.mk flow/tlc/late.mk \
 	constraints/tlc_func.sdc constraints/tlc_shift.sdc \
 	flow/tlc/eco.tcl $(sort $(wildcard flow/eco/*.tcl)) flow/eco/eco.mk flow/lib/route_check.tcl \
-	flow/report_clock_leaves.tcl
+	flow/report_clock_leaves.tcl flow/report_signal_slews.tcl flow/compare_slews.py
 
 .PHONY: eco eco-refuses
 eco: $(WORK)/5_eco.odb
@@ -36,6 +36,14 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_clock_leaves.tcl RUN_LOG_NAME_STEM=5_4_eco_clock_leaves run \
 		FLOW_VARIANT=eco TLC_ODB=$(WORK)/5_route.odb TLC_PARASITICS=$(ECO_OBJECTS)/5_4_eco_input.spef \
 		TLC_COUNT=10 TLC_OUT=$(ECO_REPORTS)/clock_leaves_routed.txt
+	for corner in SS TT FF; do \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_signal_slews.tcl RUN_LOG_NAME_STEM=5_4_eco_signal_slews_$$corner run \
+	    FLOW_VARIANT=eco TLC_ODB=$(WORK)/5_route.odb TLC_PARASITICS=$(ECO_OBJECTS)/5_4_eco_input.spef \
+	    TLC_CORNER=$$corner TLC_OUT=$(ECO_REPORTS)/routed_$$corner.tsv > /dev/null & \
+	done; wait
+	for corner in SS TT FF; do grep -q "^Wrote" $(WORK)/logs/asap7/tlc/eco/5_4_eco_signal_slews_$$corner.log || exit 1; done
+	cp $(WORK)/reports/asap7/tlc/base/grt_*.tsv $(ECO_REPORTS)/
+	python3 flow/compare_slews.py $(ECO_REPORTS) > $(ECO_REPORTS)/signal_slews.txt
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_clock run ECO_STEP=repair_clock ECO_CORNERS=typ \
 		ECO_ODB=$(WORK)/5_route.odb ECO_SPEF=$(ECO_OBJECTS)/5_4_eco_input.spef ECO_OUT=$(ECO_RESULTS)/5_4_eco_clock.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract_clock run ECO_STEP=extract ECO_CORNERS=slow \
@@ -70,11 +78,12 @@ $(WORK)/5_eco.odb: $(WORK)/stamps/eco.hash
 	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_SPEF=$$spef
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cat $(ECO_REPORTS)/eco.rpt $(ECO_REPORTS)/clock_leaves_routed.txt
+	head -72 $(ECO_REPORTS)/signal_slews.txt
 	cp $(ECO_RESULTS)/5_route.odb $@
 
 # Show that the routing check passes the ECO's database and refuses it
 # with a planted fault
-ECO_PLANTS = unrouted violation no_report
+ECO_PLANTS = unrouted violation no_report edge_short
 eco-refuses: $(WORK)/5_eco.odb
 	$(ECO_CHECK) RUN_LOG_NAME_STEM=none run ECO_STEP=refuses ECO_PLANT=none ECO_CORNERS=slow \
 		ECO_ODB=$(ECO_RESULTS)/5_route.odb

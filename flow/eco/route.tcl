@@ -130,6 +130,31 @@ if {[llength $changed] || [llength $marked]} {
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
+  # Take the tree's non-default rule off the nets that are not routed again
+  # The builder gives the tree's root nets a rule of double spacing, and
+  # the flow's router ended with no violation on them. In the ECO sessions
+  # at 922c653 and ec5e1c6, the router, reading those wires back from the
+  # database, counted 157 and 166 Metal Spacing markers on M1 and M2 in its
+  # first pass, each between one of those nets and a rail or a neighbour,
+  # spread over the die, where the router's check of the same database
+  # before the route found none of them (5_4_eco_check). At ec5e1c6 151
+  # stayed after 64 passes. The ECO routes none of those nets again, so
+  # their wires keep the spacing that they were routed with; the rule is
+  # taken off for this router and put back on after it. A rule net that is
+  # routed again keeps its rule.
+  set rerouted [dict create]
+  foreach net $nets {
+    dict set rerouted [$net getName] 1
+  }
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  tlc_eco_record [format "route  nets whose non-default rule is off for the router: %d" [llength $ruled]]
+
   # The router can stop on pins of untouched nets that have no access point
   # (DRT-1231). Those nets lose their wires too, and the router runs again.
   for {set attempt 1} {1} {incr attempt} {
@@ -148,8 +173,18 @@ if {[llength $changed] || [llength $marked]} {
         utl::error FLW 987 "The router named pin $pin, which the database does not hold."
       }
       lappend nets $net
+      foreach pair $ruled {
+        if {[lindex $pair 0] eq $net} {
+          $net setNonDefaultRule [lindex $pair 1]
+        }
+      }
     }
     utl::warn FLW 988 "Removed the wires of [tlc_eco_unroute [lsort -unique $nets]] nets at [expr {[llength $pins] / 2}] pins without access, routing again."
+  }
+
+  foreach pair $ruled {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
   }
 
   # Check again where the router had missed markers

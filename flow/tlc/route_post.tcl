@@ -6,11 +6,15 @@ log_cmd global_route -start_incremental
 
 # Buffer the test enables on the global routes
 # Case analysis hides test_mode, scan_en and their OR at the clock gates
-# from the flow's repair, so it is lifted here. The margin of 22% keeps
-# their slew under 250 ps at SS on this estimate, which leaves room for
-# detours in detailed routing.
+# from the flow's repair, so it is lifted here, with the slew margin of
+# the flow's repair (route_pre.tcl). In the run at ec5e1c6 the nets that
+# case analysis holds came out at most 1.19 times their estimate once
+# routed, and none over 232 ps. The fanout ceiling is lifted for this
+# repair: on a trial with it, the repair split those nets into BUFx2
+# buffers of 32 loads and left them at up to 362 ps at SS.
+set_max_fanout 100000 [current_design]
 unset_case_analysis [get_ports {test_mode scan_en}]
-log_cmd repair_design -slew_margin 22 -cap_margin 20 -verbose
+log_cmd repair_design -slew_margin 28 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Delay SRAM inputs short of the routing margin

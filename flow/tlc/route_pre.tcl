@@ -13,7 +13,24 @@
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Leave slew and capacitance margin in the repair after global routing
-# Placement buffers that drive 40 to 80 pins came out up to 15 ps over the
-# 320 ps slew limit once routed, at the fast corner too.
-set ::env(SLEW_MARGIN) 20
+# In the run at ec5e1c6, over the 1,231 nets estimated at 150 ps or more
+# on the global routes, the worst routed slew of a net at any corner came
+# to 0.97 times its worst estimate at the median and 1.19 times at the
+# 99th percentile (runs/slew_ec5e1c6.rst). The largest ratios were 1.38,
+# on flip-flop outputs with long wires on M4 to M6, and 1.90 on a chained
+# net (below). A target of 230 ps, 28% under the 320 ps limit, keeps 1.19
+# times it at 274 ps and 1.38 times it under the limit.
+set ::env(SLEW_MARGIN) 28
 set ::env(CAP_MARGIN) 20
+
+# Fanout ceiling for the repair after global routing
+# The detailed router joins the loads of a large net one after another. In
+# the run at ec5e1c6, net6898 (a BUFx10 with 58 loads over 15 x 10 um) was
+# routed as one chain of 71 um with 207 vias, 2.86 kOhm from its driver to
+# its last load, and its slew went from 180 ps at SS on the global routes
+# to 341.5 ps at FF routed. A chain's wire slew grows with the square of
+# its loads, so nets of more than 32 loads are split by the repair. In that
+# run no net of 32 loads or fewer was routed over 241 ps. The ceiling is
+# the flow's, for this repair (route_post.tcl lifts it for the next): the
+# mode constraints, which the sign-off reads, set no fanout limit.
+set_max_fanout 32 [current_design]
