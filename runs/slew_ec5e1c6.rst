@@ -263,6 +263,15 @@ grids stops the check (FLW-0940).
 
 The earlier check left such markers out.
 
+The whole-die check on ec5e1c6's ``5_4_eco_shift.odb``, with 4 threads,
+took 12 min on both grids, against about 5 min on one grid. Its results:
+
+- It kept 1 marker, the same one as before.
+- It left out 1,815 markers, each of which only one grid reported, at that
+  grid's tile edge. The 1,018 markers that the earlier check left out were
+  therefore all shapes cut by a tile edge.
+- No marker was at an edge on both grids.
+
 Still open: the ec5e1c6 check kept one M1 marker on
 ``clknet_leaf_2_u_basis.tap_clk`` that the sign-off did not find. It was
 away from tile edges, so this change does not touch it, and its cause is
