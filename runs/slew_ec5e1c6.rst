@@ -276,3 +276,9 @@ Still open: the ec5e1c6 check kept one M1 marker on
 ``clknet_leaf_2_u_basis.tap_clk`` that the sign-off did not find. It was
 away from tile edges, so this change does not touch it, and its cause is
 not known.
+
+The new scripts were seen to refuse bad input:
+
+- ``compare_slews.py`` stopped on a table with an unparsed line, and on a
+  missing table.
+- ``spef_net_resistance.py`` stopped on a net that the SPEF does not hold.
