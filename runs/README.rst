@@ -36,6 +36,11 @@ ec5e1c6     ECO           8          +19.3     not read  +6.4        0         1
 ec5e1c6     sign-off      8          +19.3     0.00      +10.5       0         0          13,454      ``release_1_1.rst``
 a390681     global route  8          -11.9     not read  met         0         not run    not read    ``slew_ec5e1c6.rst``
 a390681     ECO route     7          +19.3     not read  +6.4        0         0          not read    ``slew_ec5e1c6.rst``
+a390681     global route  8          -11.9     not read  met         0         not run    not read    ``release_a390681.rst``
+a390681     detail route  8          not run   not run   not run     0         0          not read    ``release_a390681.rst``
+a390681     ECO           8          +17.7     not read  +6.5        0         0          not read    ``release_a390681.rst``
+a390681     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``release_a390681.rst``
+9df5412     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``release_a390681.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -56,7 +61,15 @@ call. Its ECO row is the ECO's functional timing of the routed database at
 SS and FF before its routing, which did not converge (151 markers), so the
 final stage took the routed database; its sign-off row's hold figure is
 the shift mode's, and functional hold was +6.4 ps at FF.
-The a390681 rows are trials on the ec5e1c6 run's databases: global routing
-again from its tree, and the ECO's routing session alone from its repaired
-database, which converged (15 markers, then 0). Its hold figure is the
-functional one at FF.
+
+The a390681 rows that name ``slew_ec5e1c6.rst`` are trials on the ec5e1c6
+run's databases: global routing again from its tree, and the ECO's routing
+session alone from its repaired database, which converged (15 markers, then
+0). Its hold figure is the functional one at FF.
+
+The a390681 rows that name ``release_a390681.rst`` come from one ``make
+signoff SIGNOFF_ARGS=--record`` call from an empty folder, whose sign-off
+failed only on the pending row of the miss that it closed. The 9df5412 row
+is a second call on a copy of that run's stage results, with the row
+removed; no stage ran again, and it passed. Both sign-off rows give shift-
+mode hold.

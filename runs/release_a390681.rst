@@ -31,8 +31,11 @@ stage ran again: the log goes straight to ``signoff run``. Its sign-off,
 views and own scripts therefore judged the same databases as the first
 call.
 
-This second call is not a run from an empty ``build/``. Its result is
-``THIRD_VERDICT``. A run of 9df5412 from an empty folder was not made.
+This second call is not a run from an empty ``build/``. Its verdict is
+``SIGNOFF PASS tlc: 28 passed`` (N/A: frozen, antenna, rebuilt, levels,
+faults, record), and the ``electrical`` check passed its 13 items.
+SECOND_OWN
+A run from an empty folder was started at 7226c2e after it.
 
 The figures below come from the first call unless they say otherwise.
 
