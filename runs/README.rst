@@ -71,5 +71,5 @@ The a390681 rows that name ``release_a390681.rst`` come from one ``make
 signoff SIGNOFF_ARGS=--record`` call from an empty folder, whose sign-off
 failed only on the pending row of the miss that it closed. The 9df5412 row
 is a second call on a copy of that run's stage results, with the row
-removed; no stage ran again, and it passed. Both sign-off rows give shift-
-mode hold.
+removed; no stage ran again, and it passed. Both sign-off rows give
+shift-mode hold.
