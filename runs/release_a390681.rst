@@ -34,7 +34,8 @@ call.
 This second call is not a run from an empty ``build/``. Its verdict is
 ``SIGNOFF PASS tlc: 28 passed`` (N/A: frozen, antenna, rebuilt, levels,
 faults, record), and the ``electrical`` check passed its 13 items.
-SECOND_OWN
+Its views and every own script passed again (``own checks passed``), and
+the call ended with status 0 after 59 min.
 A run from an empty folder was started at 7226c2e after it.
 
 The figures below come from the first call unless they say otherwise.
