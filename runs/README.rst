@@ -41,6 +41,7 @@ a390681     detail route  8          not run   not run   not run     0         0
 a390681     ECO           8          +17.7     not read  +6.5        0         0          not read    ``release_a390681.rst``
 a390681     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``release_a390681.rst``
 9df5412     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``release_a390681.rst``
+7226c2e     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``release_a390681.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -73,3 +74,6 @@ failed only on the pending row of the miss that it closed. The 9df5412 row
 is a second call on a copy of that run's stage results, with the row
 removed; no stage ran again, and it passed. Both sign-off rows give
 shift-mode hold.
+
+The 7226c2e row is one ``make signoff SIGNOFF_ARGS=--record`` call from an
+empty folder; it passed, with the same figures.

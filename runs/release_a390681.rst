@@ -36,7 +36,17 @@ This second call is not a run from an empty ``build/``. Its verdict is
 faults, record), and the ``electrical`` check passed its 13 items.
 Its views and every own script passed again (``own checks passed``), and
 the call ended with status 0 after 59 min.
-A run from an empty folder was started at 7226c2e after it.
+A third call, ``make signoff SIGNOFF_ARGS=--record`` in one call from a
+clean checkout of 7226c2e with ``build/`` linked to an empty folder, at 8
+threads and with no step by hand, then ran the whole flow:
+
+- It started at 06:37 and ended at 09:28 (2 h 51 min, 35.0 GB peak).
+- Its verdict is ``SIGNOFF PASS tlc: 28 passed``.
+- Every own script passed after it.
+- Its sign-off figures (``report.json``) equal those of the second call,
+  one for one, and its ECO report equals the first call's.
+
+Release 1.1 is tagged on that commit.
 
 The figures below come from the first call unless they say otherwise.
 
