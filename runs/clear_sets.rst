@@ -258,11 +258,39 @@ worst crossing skew                60.4 ps      59.2 ps   80
 =================================  ===========  ========  ======
 
 The ``frozen`` check found no change to the clock tree beyond the three
-added registers that ``except`` names. Those three load two clock leaves,
-and the wires of the nets routed again run beside the tree; the latest
-``clk_core`` sink came 0.8 ps later. Which of the two moved it was not
-traced. Clock pin slew at TT is 45.0 ps on both databases, and no clock net
-of the ECO is over 50 ps (``clock_leaves_TT.txt``).
+added registers that ``except`` names. The latest ``clk_core`` sink,
+``u_basis.regressor_new[36]``, came 0.8 ps later, and the earliest stayed
+at 252.0 ps, so the skew rose from 75.8 ps to 76.6 ps. The trace below was
+run after the one call, on that call's two final databases and on the SS
+extraction that ``tests/clock_report`` wrote for each; its scripts are in
+``runs/clear_sets_skew/``.
+
+- The sink's clock path, from its leaf net to the port, is the same nine
+  nets, the same cells and the same pin counts in both databases
+  (``clock_path.tcl``). None of the three added registers is on it:
+  ``u_config.clear_sets`` hangs on a delay buffer of a ``clk_core`` leaf
+  of the configuration logic, and the other two on a ``clk_div4`` leaf.
+- The nine nets' wires are equal in both databases: the same length,
+  entry count and checksum for each (``wires.py``).
+- Their extracted capacitance differs on two nets of the tree behind
+  ``u_basis.u_work_gate`` (``net_caps.py``).
+  ``clknet_0_u_basis.u_work_gate.gated_clk`` rose from 4.74 fF to
+  5.36 fF, all of it to ground, with the same coupled nets listed.
+  ``clknet_1_0_0_u_basis.u_work_gate.gated_clk`` rose from 7.63 fF to
+  7.91 fF. It gained 0.260 fF of coupling to ``net6985`` and 0.054 fF to
+  the new ``clear_sets_net_208``. ``net6985`` keeps its 14 pins, but the
+  ECO's detailed route laid it again (53.0 um before, 51.8 um after).
+- Eight of the patch's logic cells and 16 of the ECO's fill cells stand
+  within 2 um of the bounding box of
+  ``clknet_0_u_basis.u_work_gate.gated_clk``'s pins (``cells_near.py``).
+
+The 0.8 ps therefore comes from the ECO's wires beside an unchanged clock
+trunk, and not from the added registers' loads. Which shapes give the
+0.63 fF to ground was not found: the extractor lists no new coupled net
+for it.
+
+Clock pin slew at TT is 45.0 ps on both databases, and no clock net of the
+ECO is over 50 ps (``clock_leaves_TT.txt``).
 
 The project's scripts
 ---------------------
