@@ -45,6 +45,9 @@ a390681     sign-off      8          +17.7     0.00      +10.4       0         0
 43fc959     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``clear_sets.rst``
 43fc959     clear-sets    8          +17.4     not read  +11.4       0         0          not read    ``clear_sets.rst``
 43fc959     sign-off ECO  8          +17.4     0.00      +11.4       0         0          13,546      ``clear_sets.rst``
+81c1678     sign-off      8          +17.7     0.00      +10.4       0         0          13,535      ``clear_sets.rst``
+81c1678     clear-sets    8          +17.4     not read  +11.4       0         0          not read    ``clear_sets.rst``
+81c1678     sign-off ECO  8          +17.4     0.00      +11.4       0         0          13,546      ``clear_sets.rst``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -91,3 +94,9 @@ row is the command's timing of the ECO's final database; both hold
 figures are shift mode's, and functional hold was +6.4 ps at FF. Both
 sign-offs passed; the call ended with status 2 on the view check of the
 ECO's views (``clear_sets.rst``).
+
+The 81c1678 rows come from the same call at 81c1678, whose build inputs
+equal 43fc959's and whose view check compares the pin-order document
+without the paragraph that names the database. Every sign-off figure but
+the RTL simulation's run time equals the 43fc959 call's, and so does
+``runs/signoff.csv`` as it wrote it (``clear_sets.rst``, The second call).
