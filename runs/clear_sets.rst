@@ -267,7 +267,7 @@ logic, and drives four gates of the hop controller's new cone and the
 scan input of its twin over 126 um of wire, 83 um of it on M4. The ECO
 stage's slew repair runs only where a limit is missed, and this net is
 12.7 ps inside it, so it was left as routed. The margin is listed in the
-README; no repair was tried in this session.
+README; no repair of it has been tried.
 
 Clocks
 ------
