@@ -17,7 +17,7 @@ foreach net [$block getNets] {
 }
 set masters [tlc_eco_masters]
 
-# Split each slow net between its driver and a twin
+# Split each slow net between its driver and a twin, or cut it
 # A routed leaf can come out long on the lower layers, so that its far
 # sinks see more slew than the 60 ps limit at TT. The half of the loads on
 # the far side of the driver, along the longer side of the net's box, moves
@@ -38,6 +38,24 @@ foreach entry $slow {
     if {[$iterm isOutputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $x $y $iterm]
+  }
+  # A net with one load is cut in the middle by a repeater instead
+  if {[llength $loads] < 2} {
+    lassign [lindex $loads 0] lx ly iterm
+    incr count
+    set twin [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_split_$count]
+    $twin setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block eco_clock_split_${count}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $net
+    [$twin findITerm Y] connect $twin_net
+    $iterm disconnect
+    $iterm connect $twin_net
+    lappend drivers $driver_inst
+    tlc_eco_record [format "clock  typ    %s: %.1f ps at its one sink, cut by the repeater %s" \
+      [$net getName] $slew [$twin getName]]
+    continue
   }
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]

@@ -370,6 +370,92 @@ utl::info FLW 969 "Shaped [llength $leaves] register leaves: split $split_leaves
 # pin buffer was.
 set sram_gate_master $::env(SRAM_GATE_MASTER)
 set sram_gate_levels $::env(SRAM_GATE_LEVELS)
+set sram_feed_span $::env(SRAM_FEED_SPAN)
+
+# Repeaters on the feed from beside the tree to the macro's gates
+# The feed's wire runs from the tree's middle to the macro edge, up to
+# 176 um on M6 and M7 to a store RAM's pin at the die's top edge. Routed at
+# commit cf884be, that wire alone took 59 ps and left 177.7 ps of slew at
+# its gate's clock pin at TT, against the clock slew limit of 60 ps; the
+# feeds of 97 and 47 um left 50.7 and 36.6 ps (runs/gated_route_2). The
+# feed is therefore cut into equal pieces of at most SRAM_FEED_SPAN um
+# along a path with one bend, each piece driven by a BUFx12, the last one
+# beside the gates. Each point takes the bend that keeps it off the macros;
+# one that still falls on a macro moves to that macro's nearest edge.
+proc tlc_off_macros {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $dbu}]
+    set x1 [expr {[$box xMax] + $dbu}]
+    set y0 [expr {[$box yMin] - $dbu}]
+    set y1 [expr {[$box yMax] + $dbu}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+  }
+  return [list $x $y]
+}
+proc tlc_on_macro {x y} {
+  return [expr {[tlc_off_macros $x $y] ne [list $x $y]}]
+}
+proc tlc_feed_repeaters {feed_buffer loads name span} {
+  lassign [$feed_buffer getLocation] fx fy
+  set gx 0
+  set gy 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr gx [expr {$x / [llength $loads]}]
+    incr gy [expr {$y / [llength $loads]}]
+  }
+  set dx [expr {$gx - $fx}]
+  set dy [expr {$gy - $fy}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set pieces [expr {max(1, int(ceil(double($length) / $span)))}]
+  if {$pieces == 1} {
+    return 0
+  }
+  # Points along the path, bent after the horizontal leg or the vertical one
+  set best {}
+  foreach bend {horizontal vertical} {
+    set points {}
+    set on 0
+    for {set k 1} {$k < $pieces} {incr k} {
+      set d [expr {$length * $k / $pieces}]
+      if {$bend eq "horizontal"} {
+        if {$d <= abs($dx)} {
+          set point [list [expr {$fx + ($dx < 0 ? -$d : $d)}] $fy]
+        } else {
+          set point [list $gx [expr {$fy + ($dy < 0 ? -1 : 1) * ($d - abs($dx))}]]
+        }
+      } else {
+        if {$d <= abs($dy)} {
+          set point [list $fx [expr {$fy + ($dy < 0 ? -$d : $d)}]]
+        } else {
+          set point [list [expr {$fx + ($dx < 0 ? -1 : 1) * ($d - abs($dy))}] $gy]
+        }
+      }
+      incr on [tlc_on_macro {*}$point]
+      lappend points $point
+    }
+    if {$best eq "" || $on < $best_on} {
+      set best $points
+      set best_on $on
+    }
+  }
+  # Cut the feed from the tree end, each repeater taking the gates over
+  set block [ord::get_db_block]
+  set net [[$feed_buffer findITerm Y] getNet]
+  set k 0
+  foreach point $best {
+    incr k
+    set repeater [tlc_split $net $loads BUFx12_ASAP7_75t_L ${name}_repeater_$k {*}[tlc_off_macros {*}$point]]
+    set net [[$repeater findITerm Y] getNet]
+  }
+  return $k
+}
 set sram_loads [dict create]
 foreach entry $::tlc_macro_clocks {
   lassign $entry inst_name pin_name gated_name gate_name tree_name
@@ -440,9 +526,10 @@ dict for {key pins} $sram_loads {
   }
   lassign [$near getLocation] nx ny
   set buffer_name sram_clock_[regsub -all {[^A-Za-z0-9]+} $inst_name _]_[lindex $pins 0 0]_feed
-  tlc_split $feed $gate_clocks BUFx12_ASAP7_75t_L $buffer_name $nx [expr {$ny + $row_height}]
-  utl::info FLW 964 [format "Clocked %s through %d gates from %s beside %s, %.1f um from the nearest leaf buffer %s." \
-    $inst_name [llength $pins] [$feed getName] [$near getName] [expr {$best_distance / double($dbu)}] [$best getName]]
+  set feed_buffer [tlc_split $feed $gate_clocks BUFx12_ASAP7_75t_L $buffer_name $nx [expr {$ny + $row_height}]]
+  set repeaters [tlc_feed_repeaters $feed_buffer $gate_clocks $buffer_name [expr {$sram_feed_span * $dbu}]]
+  utl::info FLW 964 [format "Clocked %s through %d gates from %s beside %s, %.1f um from the nearest leaf buffer %s, with %d repeaters on the feed." \
+    $inst_name [llength $pins] [$feed getName] [$near getName] [expr {$best_distance / double($dbu)}] [$best getName] $repeaters]
 }
 
 # Swap the clock cells to SLVT

@@ -20,6 +20,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tree levels above the nearest register leaf (clock_post.tcl).
 export SRAM_GATE_MASTER ?= ICGx4_ASAP7_75t_L
 export SRAM_GATE_LEVELS ?= 2
+# The feed from beside the tree to the gates is cut into pieces of at most
+# this many um, each driven by a repeater (clock_post.tcl).
+export SRAM_FEED_SPAN ?= 60
 
 # Delay cells in front of the divided multiplexers' test inputs, which
 # stand in for the divider's flip-flop under scan_clk (clock_post.tcl)
