@@ -676,8 +676,12 @@ around the builder shape the trees (``flow/tlc/clock_pre.tcl`` and
   on a tree of their own. Afterwards the gate stands at the macro edge
   beside its pin, and a BUFx12 beside the tree, driven from the net two
   levels above the nearest register leaf, takes the long wire to the
-  macro's gates. The wire and the gate cost about one level more than a
-  leaf.
+  macro's gates. That wire is cut into equal pieces of at most 60 um
+  (``SRAM_FEED_SPAN``) along a path with one bend, each driven by a BUFx12
+  repeater placed off the macros, the last beside the gates. Uncut, the
+  feed to a lane-1 store RAM's gate at the die's top edge ran 176 um on M6
+  and M7, took 59 ps and gave its gate's clock pin 177.7 ps of slew at TT,
+  against the limit of 60 ps (``runs/gated_route_2``).
 - Every buffer that drives a clock net, the clock gates and the divider's
   cells are swapped to their SLVT twins. That cuts the insertion delay by
   about a sixth. Synthesis and repair never pick SLVT cells themselves.
@@ -692,10 +696,22 @@ around the builder shape the trees (``flow/tlc/clock_pre.tcl`` and
   clock does not grow.
 - The trees are not padded to each other, so ``clk_core`` keeps its own
   depth. The divided trees end about 70 ps later, because of the divider.
-  The ``clk_core`` registers on cross-domain paths are clocked later
-  instead. A delay buffer goes in front of them, net by net, until their
-  mean clock arrival at SS lies within 40 ps of the divided registers that
-  they exchange data with, and never past 330 ps. The arrivals are measured
+  The crossings are balanced instead, each pair of domains on its own
+  (``flow/lib/balance_trees.tcl``). First the whole ``clk_div4`` tree,
+  which ends about 90 ps before ``clk_div2`` once its inverter stands
+  beside its multiplexer, takes delay stages (BUFx4) at its root, while
+  its registers on crossings to ``clk_div2`` lie more than 40 ps before
+  their partners and its registers on crossings to ``clk_core`` stay within
+  40 ps after theirs. Then the ``clk_core`` registers on cross-domain paths
+  are clocked later: a delay buffer goes in front of them, net by net,
+  until their mean clock arrival at SS lies within 40 ps of the registers
+  of that divided domain that they exchange data with, and never past
+  330 ps. Measured against the mean of both divided domains' partners, as
+  up to the second route of the gated design, the ``clk_core`` registers
+  on ``clk_div2`` crossings looked balanced against a mean that the
+  ``clk_div4`` registers set, and that route's clock report gave
+  +81.5 ps on ``clk_core`` to ``clk_div2`` and +88.4 ps on ``clk_div4`` to
+  ``clk_div2`` at SS, over the limit of 80 ps. The arrivals are measured
   in a session with the SS Liberty alone (``flow/lib/measure_trees.tcl``),
   because with several corners loaded the timer gives a divided clock the
   slow latency up to its divider at every corner.
