@@ -684,7 +684,10 @@ around the builder shape the trees (``flow/tlc/clock_pre.tcl`` and
   against the limit of 60 ps (``runs/gated_route_2``).
 - Every buffer that drives a clock net, the clock gates and the divider's
   cells are swapped to their SLVT twins. That cuts the insertion delay by
-  about a sixth. Synthesis and repair never pick SLVT cells themselves.
+  about a sixth. Synthesis and the repairs up to detailed routing never
+  pick SLVT cells themselves. The setup repair of the routed ECO stage
+  alone may take a logic cell's SLVT twin, where the routed database misses
+  setup at SS (``flow/eco/repair_func.tcl``).
 - The latest branches are brought forward. The builder pads the branches
   behind clock gates to its own estimate of the rest of the tree and
   overshoots, and a gate hung on a leaf adds its own subtree after a full

@@ -95,9 +95,16 @@ foreach entry $slow {
 global_connect
 
 # Time the split nets on the placement estimate
+# A cut net drives only its repeater, so its slew is read at every load pin
 foreach driver $drivers {
   set net [[$driver findITerm Y] getNet]
-  tlc_eco_record [format "clock  typ    %s: %.1f ps after the split, on its old wire" [$net getName] [tlc_sink_slew $net]]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [sta::pin_property $pin slew_max])}]
+  }
+  tlc_eco_record [format "clock  typ    %s: %.1f ps at its loads after the split, on its old wire" [$net getName] $worst]
 }
 for {set index 1} {$index <= $count} {incr index} {
   set net [$block findNet eco_clock_split_${index}_net]

@@ -39,9 +39,40 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # between two leaves of its gated tree, and the global-route estimate
 # leaves it short. The repair only resizes and buffers on the routed
 # parasitics; it runs only on a miss.
+# On the routed database of commit cf884be that repair, with LVT cells
+# only, went from -5.9 to -5.2 ps and resized nothing: the ripple's cells
+# were already at their largest LVT size. The setup repair therefore may
+# also take the SLVT twins of logic cells, which the flow bars elsewhere;
+# the block stays far under its SLVT share of 35% (tests/slvt_share). The
+# bar is put back before the hold repair, which wants slow cells. On that
+# database two swaps took it to +6.6 ps; the repair aims at 10 ps, for the
+# sign-off's own extraction.
 set worst_setup [sta::worst_slack_scene [sta::find_scene slow] max]
 if {$worst_setup < 0} {
-  log_cmd repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  set slvt {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {$pattern ne "*_ASAP7_75t_SL" && [string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend slvt $cell
+    }
+  }
+  unset_dont_use $slvt
+  log_cmd repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  set_dont_use $slvt
+  set swapped [llength [lmap inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set now [[$inst getMaster] getName]
+    if {$now eq [dict get $masters $name] || ![string match *_SL $now]} continue
+    set now
+  }]]
+  tlc_eco_record "func   setup repair took the SLVT twin on $swapped cells"
   tlc_eco_figures func "setup repaired, unrouted, both corners"
 } else {
   tlc_eco_record "func   no setup miss at the slow corner, so no setup repair"
