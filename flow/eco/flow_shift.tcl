@@ -9,8 +9,16 @@ set global_routes [expr {$::env(ECO_SPEF) eq "global_route"}]
 tlc_eco_parasitics $::env(ECO_SPEF)
 tlc_eco_constraints shift
 tlc_eco_figures shift "$stage, input"
+# With the global routes open for increments, insert_buffer legalizes each
+# new cell at once, and in a session where the detailed placer has not run
+# yet that stopped OpenROAD with a floating point exception in
+# dpl::Opendp::pointOffMacro, at the first chain-head delay cell after
+# global routing (tree of commit ad33529). A detailed placement of the
+# legal database first sets the placer up; on that database it moved no
+# cell (total displacement 0.0 um).
 if {$global_routes} {
   log_cmd global_route -start_incremental
+  log_cmd detailed_placement
 }
 
 # Worst hold slack at a pin over the loaded corners, in ps
