@@ -607,7 +607,9 @@ def main():
             fail(f"SRAM {name} is not in the clock pin table")
         stopped = entries[0][3] - entries[0][4]
         pin_sum = sum(entry[0] for entry in ports.values())
-        if abs(stopped - pin_sum) > 1e-3 * pin_sum:
+        # A pin whose gate stays closed draws nothing, so the tolerance has a
+        # floor of 0.1 uW besides the relative 0.1%
+        if abs(stopped - pin_sum) > max(1e-3 * pin_sum, 1e-7):
             fail(f"SRAM {name}: Liberty gives {pin_sum * 1e3:.4f} mW on its clock pins but OpenSTA {stopped * 1e3:.4f} mW")
         fixed = macro_mw.get(cell_name, OTHER_MACRO_MW) * 1e-3
         sram_rows.append((name, cell_name, ports, internal + switching - pin_sum, leakage, fixed))
