@@ -32,9 +32,16 @@ proc tlc_hold_at {pin} {
 
 # Delay each chain's first hop at its head
 # scan_in arrives at the mean clock arrival, about one tree ahead of the
-# first flip-flop's clock. The delay cells go beside the port buffer, so
-# that the hop's delay sits at the chain head and not along the chain. The
-# walk to the first flip-flop passes the cells of an earlier stage.
+# first flip-flop's clock. The delay cells go in front of the first
+# flip-flop, so that the hop's delay sits at the chain head and not along
+# the chain. The walk to the first flip-flop passes the cells of an earlier
+# stage. They stand beside that flip-flop, not beside the port buffer: in
+# the one call at 6ee210a chain 3's first flip-flop stood 134 um from its
+# port, and the HB1xp67 beside the port drove that wire with 409.3 ps of
+# slew at the flip-flop's SI pin at SS (limit 320 ps; 469.0 ps on the
+# global routes), which no later repair mended. The port buffer now takes
+# the long wire; the repairs with the case analysis lifted buffer the
+# scan_in nets (237.2 ps at worst on the global routes at 922c653).
 set dbu [$block getDbUnitsPerMicron]
 set head_cells 0
 for {set index 0} {$index < 8} {incr index} {
@@ -42,8 +49,6 @@ for {set index 0} {$index < 8} {incr index} {
   if {$port_buffer eq "NULL"} {
     utl::error FLW 976 "The port buffer of scan_in\[$index\] is missing."
   }
-  lassign [$port_buffer getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set driver $port_buffer
   while {1} {
     set loads [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
@@ -57,6 +62,8 @@ for {set index 0} {$index < 8} {incr index} {
     if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
   }
   set pin [get_pins [$driver getName]/[[[lindex $loads 0] getMTerm] getName]]
+  lassign [$driver getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set before [tlc_hold_at $pin]
   set count 0
   while {[tlc_hold_at $pin] < $margin && $count < 24} {
