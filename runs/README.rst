@@ -52,6 +52,9 @@ a390681     sign-off      8          +17.7     0.00      +10.4       0         0
 20fcbdd     detail route  8          not run   not run   not run     0         0          not read    ``gated_route_1``
 cf884be     global route  8          -38.3     -0.16     met         0         not run    not read    ``gated_route_2``
 cf884be     detail route  8          not run   not run   not run     0         0          not read    ``gated_route_2``
+6ee210a     global route  8          -38.4     not read  met         0         not run    not read    ``release_1_3``
+6ee210a     ECO           8          +13.0     not read  +5.7 (FF)   0         0          not read    ``release_1_3``
+6ee210a     sign-off      8          +13.0     0.00      +5.7 (FF)   0         0          not read    ``release_1_3``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -104,3 +107,8 @@ equal 43fc959's and whose view check compares the pin-order document
 without the paragraph that names the database. Every sign-off figure but
 the RTL simulation's run time equals the 43fc959 call's, and so does
 ``runs/signoff.csv`` as it wrote it (``clear_sets.rst``, The second call).
+
+The 6ee210a rows come from one ``make signoff SIGNOFF_ARGS=--record`` call
+from an empty folder. Its sign-off failed on ``electrical`` alone (one scan
+net at 409.3 ps at SS); the hold figures are the functional mode's at FF,
+and shift mode's equals it (+5.7 ps).

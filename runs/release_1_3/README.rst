@@ -1,0 +1,222 @@
+First one call of release 1.3
+=============================
+
+``make signoff SIGNOFF_ARGS=--record`` ran in one call from a clean clone
+of commit 6ee210a, with ``build/`` linked to an empty folder, at 8 threads
+and with no step by hand. The sign-off's verdict is **SIGNOFF FAIL**: 27
+checks passed and one failed, ``electrical``, on the signal slew of one net
+at SS. Release 1.3 is therefore not signed off and ``v1.3`` is not tagged.
+Every figure below comes from that call unless a line says otherwise.
+
+Commits 9416363 to 6ee210a, which came before it, changed the flow at the
+causes that earlier runs of the gated design showed
+(``runs/gated_route_2``): repeaters on the SRAM gates' feeds, the crossing
+balance per pair of domains with delay stages at the ``clk_div4`` root,
+the routed ECO's setup repair with SLVT twins, a cut instead of a split
+for a one-load clock net in the ECO, and a detailed placement before the
+chain-head cells of the shift repair after global routing.
+
+Stage times and memory, from the flow's own table: placement 6 min, tree
+stage 11 min, global routing 27.7 min, detailed routing 45.2 min at
+30.7 GB, then the ECO stage, the final stage and the sign-off (35 min).
+
+The miss
+--------
+
+::
+
+   fail slew/func/SS 2 pins over; worst u_frontend.u_mixer_a.product_q[12]$_SDFF_PP0_/SI 0.4093 ns
+        (at most 0.32), scan_head_3_111374/Y 0.388 ns (at most 0.32)
+   fail slew/shift/SS  the same two pins
+   pass slew at TT (286.1 ps on the same pin) and at FF (231.5 ps)
+
+Both pins are on one net. The shift repair at the tree stage put one
+HB1xp67 delay cell at the head of chain 3 (hold -20.4 ps before, +50.4 ps
+after), beside the port buffer of ``scan_in[3]`` at (116.2, 2.2) um, and
+chain 3's first flip-flop stands at (72.4, 92.6) um, 134 um away. The
+HB1xp67 drives that wire. The global-route estimate had the net at
+469.0 ps at SS (``signal_slews.txt`` of the ECO stage); the repair after
+global routing did not buffer it, and the ECO's slew repair
+(``repair_design`` with the case analysis lifted, which its report counted
+as two misses) repaired no net. Why those repairs left it was not traced.
+Commit 191ec55 (after this call) puts the chain-head delay cells beside the
+chain's first flip-flop, so that the port buffer takes the long wire; that
+change has not been through a one call.
+
+Sign-off figures
+----------------
+
+=================================  =======================  ========================
+Figure                             Release 1.2 (43fc959)    This call (6ee210a)
+=================================  =======================  ========================
+Verdict                            SIGNOFF PASS             SIGNOFF FAIL (electrical)
+Bench runs                         15 of 15                 15 of 15
+Gate simulation                    24 of 24                 24 of 24
+Mutants caught                     90% and 85%              93.3% and 85%
+Coverage                           100%                     100% of lines, branches
+Setup, func, SS / TT / FF          +17.4 ps worst (SS)      +13.0 / +300.7 / +449.4 ps
+Hold, func, SS / TT / FF           +6.4 ps worst (FF)       +34.2 / +19.1 / +5.7 ps
+Setup, shift, SS / TT / FF         --                       +3,984.5 / +4,276.6 / +4,434.9 ps
+Hold, shift, SS / TT / FF          +11.4 ps worst (FF)      +38.8 / +22.1 / +5.7 ps
+Clock slew at TT                   45.0 ps                  33.5 ps
+Signal slew, SS / TT / FF          307.3 ps (SS)            409.3 / 286.1 / 231.5 ps
+Power on the workload              66.2 mW                  44.214 mW (goal 46.0)
+Cell area                          13,545.6 um2             13,299 um2 (goal 13,546)
+Static IR drop                     2.18%                    pass
+DRC, LVS, routing                  clean                    clean
+Cells after synthesis              --                       92,905
+=================================  =======================  ========================
+
+The ten worst routed signal slews at SS, and the worst at TT and FF, from
+``flow/report_run.sh`` on this call's final database with the sign-off's
+extraction (case analysis lifted)::
+
+     routed SS: 1 nets over 290 ps
+        409.3  scan_head_3_111373                 HB1xp67_L      1 loads  held func
+        256.8  net7916                            BUFx3_L       20 loads  held -
+        243.6  _008519_                           SDFHx1_L       4 loads  held -
+        240.5  _009097_                           SDFHx1_L       3 loads  held -
+        238.7  _010120_                           NOR2x1_L       1 loads  held -
+        236.2  net11898                           BUFx3_L       32 loads  held -
+        236.1  _009098_                           SDFHx1_L       3 loads  held -
+        234.9  net11807                           BUFx3_L       32 loads  held -
+        231.4  _008434_                           SDFHx1_L       8 loads  held -
+        230.8  net11808                           BUFx2_L       32 loads  held -
+     routed TT: 0 nets over 290 ps
+        286.1  scan_head_3_111373                 HB1xp67_L      1 loads  held func
+     routed FF: 0 nets over 290 ps
+        231.5  net8271                            BUFx10_L      32 loads  held -
+
+Clock pin slew at TT on the routed extraction (``clock_leaves_TT.txt`` of
+the same script): no clock net over 50 ps; the worst is 40.0 ps, on the
+net of lane 1's active RAM feed repeater. The ECO stage split one clock
+leaf (``clknet_1_0__leaf_clk_div2``, 55.1 ps before, 30.1 ps after).
+
+The call's ``--record`` wrote its figures to ``runs/signoff.csv`` in its
+own clone; that file is not brought into main, since the call did not sign
+off, and main's ``runs/signoff.csv`` stays release 1.2's.
+
+The setup, hold and slew figures are the sign-off's own (``timing/*/*/sta.tsv``
+and ``electrical`` in ``build/signoff/tlc/report.json``). The routed ECO
+stage took the SLVT twin of 3 logic cells on the basis unit's carry
+ripple: routed setup at SS was -5.1 ps before it and +13.0 ps after.
+
+Power
+-----
+
+``power.txt`` is written by ``flow/report_power.py`` from this call's
+sign-off folder and final netlist (generated; rerun with
+``flow/report_power.py build/signoff/tlc build/tlc/6_final.v OUT``).
+Against release 1.2 (``runs/power_1_2.rst``), group by group, in mW at TT
+on the locked workload:
+
+=======================================  ===========  =========
+Group                                    Release 1.2  This call
+=======================================  ===========  =========
+SRAM clock pins                          25.56        4.11
+SRAM other pins and leakage              0.91         0.91
+SRAM fixed macro power                   18.00        18.00
+Clock-tree buffers and inverters         5.11         4.73
+Clock gates, divider and multiplexers    0.06         0.11
+Register clock pins                      5.16         5.16
+Registers, other pins                    1.91         1.92
+Combinational logic                      8.95         8.91
+Hold cells                               0.41         0.21
+Standard-cell leakage                    0.15         0.15
+Total                                    66.23        44.21
+=======================================  ===========  =========
+
+The store RAMs' clock pins draw nothing: their gates stay closed on the
+workload, which tunes one channel. The active RAMs' pins draw 1.006 mW
+each (374 MHz of edges against 1,000 ungated) and the delay RAM's two
+0.042 mW each. Every SRAM figure rests on the kit's typical-only SRAM
+models and on the fixed figure, so it is an estimate.
+
+Hold cells
+----------
+
+``runs/release_1_3/hold_kinds.sh`` (``flow/report_hold_kinds.tcl`` on the
+final database with the sign-off's SS extraction, one session a mode and
+corner) counts 2,532 hold cells, against 5,405 in release 1.2
+(``runs/hold_clock_1_2``). By stage: tree stage 2,129 functional and 31
+shift (18 chain-head cells and 13 by the repair), global routing 359 (143
+by the repair, 214 SRAM input delay cells, 2 shift), ECO 13. By the path
+each serves, timed in the functional mode at SS:
+
+==================  ===========  =========
+Path served         Release 1.2  This call
+==================  ===========  =========
+SRAM input          2,058        1,361
+Register logic      2,313        573
+Scan hop (SI)       775          332
+Input port          259          244
+Clock-gate enable   0            3
+No timed path       0            19
+All                 5,405        2,532
+==================  ===========  =========
+
+In the functional mode 19 cells have no timed path through them, as many
+as the chain-head cells (18 at the tree stage, 1 after global routing);
+their names were not compared. In the shift mode at SS the 244 functional
+input-port cells have no timed path instead, and 19 cells serve input
+ports. The target
+was at most 3,000, of which at most 300 from the shift repair (release
+1.2: 2,660 at the tree stage alone).
+
+Clock report
+------------
+
+``tests/clock_report/run.sh --corner=SS`` on this call's final database,
+run from main beside the call (the call's own clock report, at SS, TT and
+FF, is among its project scripts):
+
+==================================  ===========  =========  ======  =====
+Figure at SS                        Release 1.2  This call  Target  Limit
+==================================  ===========  =========  ======  =====
+``clk_core`` insertion              328.6 ps     327.8 ps   332     350
+``clk_div2`` insertion              415.3 ps     393.8 ps   399     420
+``clk_div4`` insertion              348.8 ps     339.8 ps   399     420
+skew ``clk_core``                   76.6 ps      69.6 ps    76      80
+skew ``clk_div2``                   --           58.7 ps    76      80
+skew ``clk_div4``                   --           6.1 ps     76      80
+crossing ``clk_core`` > ``clk_div2``  --         +58.2 ps   76      80
+crossing ``clk_core`` > ``clk_div4``  --         +45.3 ps   76      80
+crossing ``clk_div4`` > ``clk_core``  --         -59.4 ps   76      80
+crossing ``clk_div4`` > ``clk_div2``  --         +41.3 ps   76      80
+==================================  ===========  =========  ======  =====
+
+Release 1.2's worst crossing was 59.2 ps. The sinks that set the figures:
+
+======================  ================================================================
+Figure end              Sink
+======================  ================================================================
+``clk_core`` earliest   ``g_lane[1].u_lane.update_i_high_sum[10]`` (258.2 ps)
+``clk_core`` latest     ``g_lane[1].u_lane.u_store_odd.u_macro/clk`` (327.8 ps)
+``clk_div2`` earliest   ``u_delay.u_ram.u_macro/wclk`` (335.1 ps)
+``clk_div2`` latest     ``u_frontend.u_halfband.g_part[2].ring[34]`` (393.8 ps)
+``clk_div4``            ``u_config.pending_delay[3]`` to ``u_output.held_i[13]``
+core to div2 pair       ``u_config.start_request`` to ``u_config.start``
+core to div4 pair       ``u_sum.estimate_i[2]`` to ``u_output.held_i[2]``
+div4 to core pair       ``u_output.error_q[8]`` to ``u_basis.error_core_q[8]``
+div4 to div2 pair       ``u_config.nco_word[2]`` to ``u_frontend.u_nco.phase[15]``
+======================  ================================================================
+
+The latest ``clk_core`` sink is now lane 1's odd store RAM pin, at the end
+of its feed with two repeaters. On the second gated route, without the
+repeaters, that pin stood at 311.2 ps, but its gate's clock pin saw
+177.7 ps of slew at TT; the tree-stage trial had it at 293.9 ps on the
+estimate (``runs/sram_gate_trial``), which left the long wire's delay out.
+So the issue's aim that every gated SRAM pin arrive no later than in
+release 1.2 is not met on the lane 1 store RAMs.
+
+Pictures
+--------
+
+The layout and the clock trees of the final database, from
+``flow/report_run.sh`` (generated):
+
+.. image:: layout.png
+   :width: 600
+
+.. image:: clock.png
+   :width: 600
