@@ -702,6 +702,7 @@ def main():
 
     # Write the tables
     lines = []
+    lines.append("Written by flow/report_power.py from a sign-off folder and its routed netlist")
     lines.append(f"Power of {report.get('name', '?')} ({run})")
     lines.append(f"Netlist {os.path.realpath(arguments.netlist)}")
     lines.append(f"Power check: {status}, {total_text}")
