@@ -40,8 +40,12 @@ global routing did not buffer it, and the ECO's slew repair
 (``repair_design`` with the case analysis lifted, which its report counted
 as two misses) repaired no net. Why those repairs left it was not traced.
 Commit 191ec55 (after this call) puts the chain-head delay cells beside the
-chain's first flip-flop, so that the port buffer takes the long wire; that
-change has not been through a one call.
+chain's first flip-flop, so that the port buffer takes the long wire. Run
+in main through ``make grt`` at 6 threads on the same placed database, the
+tree stage then put 23 chain-head cells (18 before) and the global-route
+estimate at SS gave ``scan_in_3_buffered`` (BUFx2, 134 um on M2 and M3)
+219.6 ps and every chain-head net 25.0 ps or less, with no signal net over
+229.7 ps. That change has not been routed or through a one call.
 
 Sign-off figures
 ----------------
