@@ -552,3 +552,12 @@ write gate tied open (34,117), the active RAM read gate held open one edge
 longer (1,100), and the delay RAM read gate tied closed (26 accesses
 without an edge). The bench passes the first three of them.
 
+
+On the routed gates of the first release 1.3 one call (commit 6ee210a,
+``runs/release_1_3``) the sign-off's bench passed 15 of 15 runs, its gate
+simulation 24 of 24, coverage 100% of lines and branches, and its mutant
+draw caught 28 of 30 (93.3%) and 17 of 20 in control logic (85%), with the
+same five survivors. The scan shift simulation (``--full``) passed on all
+8 chains, and the scan capture simulation matched 19,788 captured bits of
+9,894 flip-flops against the RTL. The call's sign-off failed on one signal
+slew (``electrical``), so these are not signed-off results.
