@@ -43,6 +43,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # A first outline that floorplan.tcl resizes for the scan flip-flops and taps.
 export CORE_UTILIZATION = 54
+# Core of release 1.2, kept so that the outline and pins stay the same
+# (floorplan.tcl)
+export TLC_CORE_SIZE = 265.572 133.92
 export CORE_ASPECT_RATIO = 0.5
 export FLOW_LIBRARY
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/tlc/floorplan.tcl

@@ -39,6 +39,24 @@ foreach pass {1 2 3} {
 }
 set height [expr {round($height / (8 * $row_height)) * 8 * $row_height}]
 set width [expr {round(($cell_area + $macro_area + $tap_total) / $utilization / $height / $site_width) * $site_width}]
+
+# Keep the released outline
+# The block's users integrate release 1.2's abstract, so later releases keep
+# its core of 265.572 x 133.92 um (TLC_CORE_SIZE in config.mk). Sized from
+# the gated RTL's cells, as above, the core came out 265.194 um wide, and
+# the east pins moved by 0.378 um (the one call at 6ee210a). The sized
+# figure is still reported.
+if {[info exists ::env(TLC_CORE_SIZE)] && $::env(TLC_CORE_SIZE) ne ""} {
+  lassign $::env(TLC_CORE_SIZE) fixed_width fixed_height
+  utl::info FLW 911 [format "Core sized from the cells %.3f x %.3f um; kept at %.3f x %.3f um." \
+    $width $height $fixed_width $fixed_height]
+  if {abs($fixed_width / $site_width - round($fixed_width / $site_width)) > 1e-6 || \
+      abs($fixed_height / (8 * $row_height) - round($fixed_height / (8 * $row_height))) > 1e-6} {
+    utl::error FLW 912 "TLC_CORE_SIZE $::env(TLC_CORE_SIZE) is not a whole number of sites by a whole number of 8 rows."
+  }
+  set width $fixed_width
+  set height $fixed_height
+}
 set left $margin
 set bottom $margin
 set right [expr {$margin + $width}]
