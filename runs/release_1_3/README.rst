@@ -6,7 +6,10 @@ of commit 6ee210a, with ``build/`` linked to an empty folder, at 8 threads
 and with no step by hand. The sign-off's verdict is **SIGNOFF FAIL**: 27
 checks passed and one failed, ``electrical``, on the signal slew of one net
 at SS. Release 1.3 is therefore not signed off and ``v1.3`` is not tagged.
-Every figure below comes from that call unless a line says otherwise.
+The call took 3 h 56 min (peak 35.3 GB) and ended with status 2: besides
+the sign-off, two project scripts failed, ``tests/views`` and ``make
+compare-abstract``, both on the outline (below). Every figure below comes
+from that call unless a line says otherwise.
 
 Commits 9416363 to 6ee210a, which came before it, changed the flow at the
 causes that earlier runs of the gated design showed
@@ -46,6 +49,38 @@ tree stage then put 23 chain-head cells (18 before) and the global-route
 estimate at SS gave ``scan_in_3_buffered`` (BUFx2, 134 um on M2 and M3)
 219.6 ps and every chain-head net 25.0 ps or less, with no signal net over
 229.7 ps. That change has not been routed or through a one call.
+
+The outline
+-----------
+
+The floorplan sized the core from the synthesized cells, and the gated
+RTL's cells gave a core of 265.194 x 133.92 um against release 1.2's
+265.572 x 133.92 um. The die was therefore 269.514 um wide instead of
+269.892 um, and the 29 east pins stood at x = 269.430 instead of 269.808
+um. ``make compare-abstract`` counted 102 differences from release 1.2's
+abstract, and ``tests/views`` refused ``doc/pin_order.rst`` (the east
+pins' x and the M5 track count, 5,615 against 5,623). The pin order, the
+west, south and north pins and the height were unchanged. Commit e27d957
+keeps release 1.2's core (``TLC_CORE_SIZE`` in ``flow/tlc/config.mk``);
+it has not been through a one call.
+
+Project scripts
+---------------
+
+===============================  =====================================================
+Script                           Result in this call
+===============================  =====================================================
+``tests/scan_shift --full``      pass, 8 chains, longest 1,401
+``tests/scan_capture``           pass, 19,788 bits of 9,894 flip-flops match the RTL
+``tests/clock_report``           pass at SS, TT and FF (below)
+``tests/slvt_share``             pass, 0.79% of 94,227 cells
+``tests/views``                  fail: ``doc/pin_order.rst`` differs (the outline)
+``tests/fourstate``              pass, 143 signals
+``tests/reset20``                pass, 20 of 20
+``tests/sram_gates``             pass, workload and hops
+``make check-final``             pass (floorplan check of the final database)
+``make compare-abstract``        fail: 102 differences (the outline)
+===============================  =====================================================
 
 Sign-off figures
 ----------------
@@ -170,9 +205,9 @@ was at most 3,000, of which at most 300 from the shift repair (release
 Clock report
 ------------
 
-``tests/clock_report/run.sh --corner=SS`` on this call's final database,
-run from main beside the call (the call's own clock report, at SS, TT and
-FF, is among its project scripts):
+The call's own ``tests/clock_report`` passed at SS, TT and FF; the SS
+figures (the same as a run of ``--corner=SS`` from main on the call's
+final database):
 
 ==================================  ===========  =========  ======  =====
 Figure at SS                        Release 1.2  This call  Target  Limit
@@ -189,7 +224,11 @@ crossing ``clk_div4`` > ``clk_core``  --         -59.4 ps   76      80
 crossing ``clk_div4`` > ``clk_div2``  --         +41.3 ps   76      80
 ==================================  ===========  =========  ======  =====
 
-Release 1.2's worst crossing was 59.2 ps. The sinks that set the figures:
+At TT ``clk_core`` spans 199.4 to 256.2 ps, ``clk_div2`` 255.7 to 301.5 ps
+and ``clk_div4`` 253.9 to 259.2 ps, with crossings of +42.5, +29.4, -43.5
+and +35.1 ps; at FF 167.5 to 217.7, 212.1 to 251.4 and 209.8 to 214.8 ps,
+with crossings of +33.3, +19.3, -33.7 and +32.6 ps. Release 1.2's worst
+crossing was 59.2 ps. The sinks that set the figures at SS:
 
 ======================  ================================================================
 Figure end              Sink
