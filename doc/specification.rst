@@ -614,7 +614,11 @@ The flow resizes the core from the cell area of the first synthesis. The
 full-size synthesis gave about 93,000 cells and 18,100 um2 at ``LANES`` =
 2, so the core is 265.5 x 133.9 um (35,550 um2) and the placed design fills
 53.3% of it (run ``place-2`` in ``runs/``). ``LANES`` = 3 synthesized to
-about 117,000 cells, so 2 lanes stay nearest to the planned size.
+about 117,000 cells, so 2 lanes stay nearest to the planned size. From
+release 1.3 the core is held at release 1.2's 265.572 x 133.92 um
+(``TLC_CORE_SIZE``), so that the outline and pins stay those that the
+block's users integrate; sized from the gated RTL's cells it would be
+265.194 um wide.
 
 The data flows west to east. The front ends take the west third beside the
 ``ref_`` pins, so the 48-bit 500 MHz bus stays short. The delay RAM sits at
