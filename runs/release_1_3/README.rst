@@ -252,6 +252,43 @@ estimate (``runs/sram_gate_trial``), which left the long wire's delay out.
 So the issue's aim that every gated SRAM pin arrive no later than in
 release 1.2 is not met on the lane 1 store RAMs.
 
+SRAM clock arrivals, routed
+---------------------------
+
+``runs/release_1_3/sram_arrivals.sh`` times release 1.2's final database
+(the ECO's, at 43fc959) and this call's, each with its own sign-off
+extraction, in the functional mode at SS and at FF, one corner a session,
+and sets the late arrival of the ten SRAM clock pins side by side. In ps:
+
+===========================================  ===========  =========  ======  ===========  =========  ======
+Pin                                          1.2, SS      This, SS   Change  1.2, FF      This, FF   Change
+===========================================  ===========  =========  ======  ===========  =========  ======
+``g_lane[0].u_lane.u_active`` rclk           288.6        258.6      -30.1   188.6        170.8      -17.8
+``g_lane[0].u_lane.u_active`` wclk           288.5        260.2      -28.3   188.5        172.3      -16.2
+``g_lane[0].u_lane.u_store_even`` clk        286.8        284.5      -2.3    188.7        187.0      -1.6
+``g_lane[0].u_lane.u_store_odd`` clk         284.7        283.4      -1.3    187.2        186.6      -0.6
+``g_lane[1].u_lane.u_active`` rclk           295.1        295.6      +0.5    192.7        196.7      +4.0
+``g_lane[1].u_lane.u_active`` wclk           294.5        297.3      +2.8    192.2        198.3      +6.2
+``g_lane[1].u_lane.u_store_even`` clk        301.6        324.3      +22.7   204.1        214.6      +10.5
+``g_lane[1].u_lane.u_store_odd`` clk         303.7        327.8      +24.1   205.8        217.7      +11.9
+``u_delay.u_ram`` rclk                       276.1        279.4      +3.3    182.2        182.1      -0.1
+``u_delay.u_ram`` wclk (``clk_div2``)        355.2        335.1      -20.2   226.6        212.3      -14.3
+===========================================  ===========  =========  ======  ===========  =========  ======
+
+Five pins arrive later than in release 1.2 at SS and four at FF, so the
+aim is missed on the lane 1 RAMs and on the delay RAM's read pin. Every
+feed is taken from the root net of the register tree
+(``clknet_0_clk_root_regs``), two levels above the nearest register leaf,
+and the stage log (FLW-0964) gives the repeaters: two on each lane 1 store
+RAM's feed of about 170 um, one on the lane 1 active RAM's, the lane 0
+store RAMs' and the delay RAM's read feed, none on the others. The capture
+clock path at SS to lane 1's odd store RAM (``report_checks`` on this
+call's final database with the SS extraction) runs through the root
+buffer, three delay buffers that the tree builder put ahead of the
+register tree (20 ps each), the register tree's two top buffers, the feed
+buffer, two repeaters (36.4 and 28.6 ps) and the gate (30.7 ps). Each
+repeater adds a stage that the pin buffer of release 1.2 did not have.
+
 Pictures
 --------
 
