@@ -685,7 +685,16 @@ around the builder shape the trees (``flow/tlc/clock_pre.tcl`` and
   repeater placed off the macros, the last beside the gates. Uncut, the
   feed to a lane-1 store RAM's gate at the die's top edge ran 176 um on M6
   and M7, took 59 ps and gave its gate's clock pin 177.7 ps of slew at TT,
-  against the limit of 60 ps (``runs/gated_route_2``).
+  against the limit of 60 ps (``runs/gated_route_2``). For each repeater
+  that its feed needs, the feed buffer's input is taken one more level up
+  the tree (through buffers only, as far as the tree goes), and the buffer
+  stays where it stood. Each repeater adds a stage that the pin buffer of
+  release 1.2 did not have: without that step, routed at 6ee210a, the lane
+  1 store RAMs' pins, with two repeaters each, arrived 22.7 and 24.1 ps
+  after release 1.2's at SS (``runs/release_1_3``). On the tree-stage
+  trial of that step (placement estimates) the lane 1 store RAMs' pins
+  came 56.5 ps earlier at SS, and the tree stage's repair added 1,634 hold
+  cells instead of 2,165 (``runs/sram_feed_trial``).
 - Every buffer that drives a clock net, the clock gates and the divider's
   cells are swapped to their SLVT twins. That cuts the insertion delay by
   about a sixth. Synthesis and the repairs up to detailed routing never

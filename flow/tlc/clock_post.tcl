@@ -525,6 +525,40 @@ dict for {key pins} $sram_loads {
     lappend gate_clocks $gate_clock
   }
   lassign [$near getLocation] nx ny
+
+  # Take the feed one more level up the tree for each repeater it needs
+  # Each repeater adds a stage that the pin buffer of release 1.2 did not
+  # have, so a long feed taken where a short one is arrives late: routed at
+  # 6ee210a, the lane 1 store RAMs' pins, with two repeaters each, came
+  # 22.7 and 24.1 ps after release 1.2's at SS (runs/release_1_3). The feed
+  # buffer stays beside the same tree buffer; only the net that drives it
+  # moves up, through buffers only, as far as the tree goes.
+  set gx 0
+  set gy 0
+  foreach iterm $gate_clocks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr gx [expr {$x / [llength $gate_clocks]}]
+    incr gy [expr {$y / [llength $gate_clocks]}]
+  }
+  set feed_length [expr {abs($gx - $nx) + abs($gy - $ny - $row_height)}]
+  set extra [expr {max(0, int(ceil(double($feed_length) / ($sram_feed_span * $dbu))) - 1)}]
+  set source $feed
+  set taken 0
+  for {set level 0} {$level < $extra} {incr level} {
+    set above [tlc_driver $source]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
+    set above_input [[[$above getInst] findITerm A] getNet]
+    if {$above_input eq "NULL"} break
+    set source $above_input
+    incr taken
+  }
+  foreach iterm $gate_clocks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  utl::info FLW 958 [format "Feed of %s taken %d levels above %s for a feed of %.1f um." \
+    $inst_name $taken [$feed getName] [expr {$feed_length / double($dbu)}]]
+  set feed $source
   set buffer_name sram_clock_[regsub -all {[^A-Za-z0-9]+} $inst_name _]_[lindex $pins 0 0]_feed
   set feed_buffer [tlc_split $feed $gate_clocks BUFx12_ASAP7_75t_L $buffer_name $nx [expr {$ny + $row_height}]]
   set repeaters [tlc_feed_repeaters $feed_buffer $gate_clocks $buffer_name [expr {$sram_feed_span * $dbu}]]

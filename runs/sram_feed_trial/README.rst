@@ -1,0 +1,111 @@
+SRAM feeds taken higher for their repeaters
+===========================================
+
+Routed at 6ee210a, five of the ten SRAM clock pins arrived later than
+release 1.2's at SS, by up to 24.1 ps on the lane 1 store RAMs, whose
+feeds carry two repeaters each (``runs/release_1_3``, SRAM clock arrivals).
+Each repeater is a stage that release 1.2's pin buffer did not have. The
+step tried here takes each feed buffer's input one more level up the tree
+for each repeater that its feed needs, through buffers only, and leaves
+the buffer where it stood (``flow/tlc/clock_post.tcl``, FLW-0958).
+
+How it was run
+--------------
+
+The placed database is that of the release call at d54945c
+(``build/tlc/3_place.odb`` of its clone). A second clone of d54945c with
+the step added ran ``make cts`` and then ``make grt`` from that placement at
+4 threads, beside the release call at 8. The trial's copy of the step
+differs from the committed one only in its message number (979, which the
+route hooks also use) and its comment. Both tree-stage databases were timed
+by ``runs/sram_gate_trial/arrivals.sh`` (placement parasitics, clock wires
+on M6 and M7, the functional mode, one corner a session).
+
+The levels taken
+----------------
+
+From the trial's tree-stage log (FLW-0979 in the trial, FLW-0958 as
+committed). Every feed was taken from ``clknet_0_clk_root_regs``, the
+register tree's root net, before (``clknet_0_clk_div2_regs`` for the delay
+RAM's write pin):
+
+==========================================  =========  =========  ================================
+SRAM                                        Feed (um)  Repeaters  Net that drives the feed buffer
+==========================================  =========  =========  ================================
+``g_lane[0].u_lane.u_active``               49.0       0          ``clknet_0_clk_root_regs``
+``g_lane[0].u_lane.u_store_even``           103.4      1          ``clk_root_regs``
+``g_lane[0].u_lane.u_store_odd``            110.4      1          ``clk_root_regs``
+``g_lane[1].u_lane.u_active``               115.3      1          ``clk_root_regs``
+``g_lane[1].u_lane.u_store_even``           169.8      2          ``delaynet_18_clk_core``
+``g_lane[1].u_lane.u_store_odd``            176.8      2          ``delaynet_18_clk_core``
+``u_delay.u_ram`` write (``clk_div2``)      19.4       0          ``clknet_0_clk_div2_regs``
+``u_delay.u_ram`` read                      99.9       1          ``clk_root_regs``
+==========================================  =========  =========  ================================
+
+``clk_root_regs`` is the input of the register tree's root buffer, and
+``delaynet_18_clk_core`` the input of the buffer ahead of it, behind three
+delay buffers that the tree builder put ahead of the register tree.
+
+Arrivals at the tree stage
+--------------------------
+
+Late arrival in ps in the functional mode. "Release 1.2" is the routed
+figure of release 1.2's final database with its sign-off extraction
+(``runs/release_1_3``); the two tree-stage columns are placement
+estimates, so only their difference is like for like:
+
+===========================================  ===========  ==========  =====  ===========  ==========  =====
+Pin                                          1.2, SS      Before, SS  Trial  1.2, FF      Before, FF  Trial
+===========================================  ===========  ==========  =====  ===========  ==========  =====
+``g_lane[0].u_lane.u_active`` rclk           288.6        261.3       269.1  188.6        170.5       173.0
+``g_lane[0].u_lane.u_active`` wclk           288.5        261.3       269.0  188.5        170.5       173.0
+``g_lane[0].u_lane.u_store_even`` clk        286.8        287.6       266.4  188.7        187.3       172.3
+``g_lane[0].u_lane.u_store_odd`` clk         284.7        288.9       267.7  187.2        188.5       173.5
+``g_lane[1].u_lane.u_active`` rclk           295.1        296.5       275.3  192.7        195.1       180.1
+``g_lane[1].u_lane.u_active`` wclk           294.5        296.5       275.2  192.2        195.1       180.1
+``g_lane[1].u_lane.u_store_even`` clk        301.6        322.4       266.0  204.1        211.1       173.0
+``g_lane[1].u_lane.u_store_odd`` clk         303.7        323.9       267.4  205.8        212.3       174.1
+``u_delay.u_ram`` rclk                       276.1        284.8       264.9  182.2        184.4       170.8
+``u_delay.u_ram`` wclk (``clk_div2``)        355.2        345.0       345.0  226.6        218.4       218.4
+===========================================  ===========  ==========  =====  ===========  ==========  =====
+
+The lane 1 store RAMs' pins come 56.5 ps earlier at SS. Lane 0's active
+RAM, whose feed was not moved, came 7.7 ps later, after the trees'
+balance changed around it. On the same tables the ``clk_core`` sinks
+(registers and SRAM pins) spanned 259.7 to 330.1 ps before (70.4 ps of
+skew) and 264.9 to 329.2 ps in the trial (64.3 ps); at FF, 44.0 and 37.8 ps.
+The latest ``clk_core`` sink is now a register, not an SRAM pin.
+
+Before the call's routed figures are set beside them, these are
+estimates: on the 6ee210a call the tree-stage estimate of lane 1's odd
+store RAM pin was 323.9 ps (this table's "before" column is of the d54945c
+call) and its routed arrival 327.8 ps.
+
+Hold cells and timing to global routing
+---------------------------------------
+
+From the stage logs of the release call (before) and of the trial:
+
+========================================  ======  =====
+Figure                                    Before  Trial
+========================================  ======  =====
+Hold cells of the tree stage's repair     2,165   1,634
+Shift repair at the tree stage            43      43
+SRAM input delay cells at global routing  383     208
+Hold cells of global routing's repair     103     86
+Setup, func, SS, global route             -32.9   -32.9
+Hold, func, SS, global route              +37.7   +37.7
+Hold, func, FF, global route              +15.0   +15.0
+========================================  ======  =====
+
+The setup miss at global routing is the same path in both, off the SRAMs;
+the routed ECO stage repairs such a miss (+13.0 ps at SS on the 6ee210a
+call from -38.4 ps at global routing).
+
+What was not run
+----------------
+
+Detailed routing, the ECO, the final stage and the sign-off of the trial
+run after the release call's detailed routes, and their figures are added
+below when they land. The trial is not a one call from a clean checkout,
+and its stages after the tree ran at 4 threads.
