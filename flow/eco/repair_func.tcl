@@ -16,6 +16,16 @@ remove_fillers
 set masters [tlc_eco_masters]
 tlc_eco_parasitics $::env(ECO_SPEF)
 
+# Watch the changes with the global router
+# The routed database holds a guide for every net, and the repairs then
+# find the global router half set up: at commit d54945c the setup repair's
+# first move stopped OpenROAD with a segmentation fault, in
+# GlobalRouter::getPinGridPositions under a buffering move and, with
+# buffering skipped, in GlobalRouter::addDirtyNet under the SLVT swap's
+# swapMaster. The router is started on the saved guides, as in the route
+# session, and ended once the repairs are done.
+log_cmd global_route -start_incremental
+
 # Repair slew, capacitance and fanout where a limit is missed
 # test_mode | scan_en drives the SE pins of the clock gates and is held by
 # case analysis in both modes, so the case analysis is lifted while the
@@ -87,5 +97,6 @@ tlc_eco_mend_hold func HB1xp67_ASAP7_75t_L 60
 tlc_eco_figures func "repaired, unrouted, both corners"
 
 # Tag the changes and save
+log_cmd global_route -end_incremental
 tlc_eco_tag func $masters
 write_db $::env(ECO_OUT)
