@@ -55,6 +55,10 @@ cf884be     detail route  8          not run   not run   not run     0         0
 6ee210a     global route  8          -38.4     not read  met         0         not run    not read    ``release_1_3``
 6ee210a     ECO           8          +13.0     not read  +5.7 (FF)   0         0          not read    ``release_1_3``
 6ee210a     sign-off      8          +13.0     0.00      +5.7 (FF)   0         0          not read    ``release_1_3``
+d54945c     global route  8          -32.9     not read  met         0         not run    not read    ``release_1_3``
+d54945c     detail route  8          -2.7      not read  +7.8 (FF)   0         0          not read    ``release_1_3``
+d54945c     ECO           8          stopped   not run   not run     0         not run    not read    ``release_1_3``
+d87557d     global route  4          -32.9     not read  met         0         not run    not read    ``sram_feed_trial``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -112,3 +116,10 @@ The 6ee210a rows come from one ``make signoff SIGNOFF_ARGS=--record`` call
 from an empty folder. Its sign-off failed on ``electrical`` alone (one scan
 net at 409.3 ps at SS); the hold figures are the functional mode's at FF,
 and shift mode's equals it (+5.7 ps).
+
+The d54945c rows come from the second one call, which stopped in the ECO
+stage's functional repair session on an OpenROAD segmentation fault; the
+detail-route row is the ECO stage's timing of its input with both corners
+loaded. The d87557d row is the tree-stage trial of the SRAM feeds, run
+from that call's placed database at 4 threads, with the ECO sessions of
+dfa6bd4; it is not a one call.

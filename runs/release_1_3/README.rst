@@ -1,5 +1,13 @@
-First one call of release 1.3
-=============================
+One calls of release 1.3
+========================
+
+Two one calls of ``make signoff SIGNOFF_ARGS=--record`` have run for release
+1.3. The first, at 6ee210a, ended ``SIGNOFF FAIL``; its record is the main
+part of this file. The second, at d54945c, stopped in the ECO stage before
+any sign-off (Second one call, at the end).
+
+First one call
+--------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in one call from a clean clone
 of commit 6ee210a, with ``build/`` linked to an empty folder, at 8 threads
@@ -24,7 +32,7 @@ stage 11 min, global routing 27.7 min, detailed routing 45.2 min at
 30.7 GB, then the ECO stage, the final stage and the sign-off (35 min).
 
 The miss
---------
+~~~~~~~~
 
 ::
 
@@ -51,7 +59,7 @@ estimate at SS gave ``scan_in_3_buffered`` (BUFx2, 134 um on M2 and M3)
 229.7 ps. That change has not been routed or through a one call.
 
 The outline
------------
+~~~~~~~~~~~
 
 The floorplan sized the core from the synthesized cells, and the gated
 RTL's cells gave a core of 265.194 x 133.92 um against release 1.2's
@@ -65,7 +73,7 @@ keeps release 1.2's core (``TLC_CORE_SIZE`` in ``flow/tlc/config.mk``);
 it has not been through a one call.
 
 Project scripts
----------------
+~~~~~~~~~~~~~~~
 
 ===============================  =====================================================
 Script                           Result in this call
@@ -83,7 +91,7 @@ Script                           Result in this call
 ===============================  =====================================================
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 =================================  =======================  ========================
 Figure                             Release 1.2 (43fc959)    This call (6ee210a)
@@ -141,7 +149,7 @@ stage took the SLVT twin of 3 logic cells on the basis unit's carry
 ripple: routed setup at SS was -5.1 ps before it and +13.0 ps after.
 
 Power
------
+~~~~~
 
 ``power.txt`` is written by ``flow/report_power.py`` from this call's
 sign-off folder and final netlist (generated; rerun with
@@ -172,7 +180,7 @@ each (374 MHz of edges against 1,000 ungated) and the delay RAM's two
 models and on the fixed figure, so it is an estimate.
 
 Hold cells
-----------
+~~~~~~~~~~
 
 ``runs/release_1_3/hold_kinds.sh`` (``flow/report_hold_kinds.tcl`` on the
 final database with the sign-off's SS extraction, one session a mode and
@@ -203,26 +211,26 @@ was at most 3,000, of which at most 300 from the shift repair (release
 1.2: 2,660 at the tree stage alone).
 
 Clock report
-------------
+~~~~~~~~~~~~
 
 The call's own ``tests/clock_report`` passed at SS, TT and FF; the SS
 figures (the same as a run of ``--corner=SS`` from main on the call's
 final database):
 
-==================================  ===========  =========  ======  =====
-Figure at SS                        Release 1.2  This call  Target  Limit
-==================================  ===========  =========  ======  =====
-``clk_core`` insertion              328.6 ps     327.8 ps   332     350
-``clk_div2`` insertion              415.3 ps     393.8 ps   399     420
-``clk_div4`` insertion              348.8 ps     339.8 ps   399     420
-skew ``clk_core``                   76.6 ps      69.6 ps    76      80
-skew ``clk_div2``                   --           58.7 ps    76      80
-skew ``clk_div4``                   --           6.1 ps     76      80
-crossing ``clk_core`` > ``clk_div2``  --         +58.2 ps   76      80
-crossing ``clk_core`` > ``clk_div4``  --         +45.3 ps   76      80
-crossing ``clk_div4`` > ``clk_core``  --         -59.4 ps   76      80
-crossing ``clk_div4`` > ``clk_div2``  --         +41.3 ps   76      80
-==================================  ===========  =========  ======  =====
+========================================  ===========  =========  ======  =====
+Figure at SS                              Release 1.2  This call  Target  Limit
+========================================  ===========  =========  ======  =====
+``clk_core`` insertion                    328.6 ps     327.8 ps   332     350
+``clk_div2`` insertion                    415.3 ps     393.8 ps   399     420
+``clk_div4`` insertion                    348.8 ps     339.8 ps   399     420
+skew ``clk_core``                         76.6 ps      69.6 ps    76      80
+skew ``clk_div2``                         --           58.7 ps    76      80
+skew ``clk_div4``                         --           6.1 ps     76      80
+crossing ``clk_core`` > ``clk_div2``      --           +58.2 ps   76      80
+crossing ``clk_core`` > ``clk_div4``      --           +45.3 ps   76      80
+crossing ``clk_div4`` > ``clk_core``      --           -59.4 ps   76      80
+crossing ``clk_div4`` > ``clk_div2``      --           +41.3 ps   76      80
+========================================  ===========  =========  ======  =====
 
 At TT ``clk_core`` spans 199.4 to 256.2 ps, ``clk_div2`` 255.7 to 301.5 ps
 and ``clk_div4`` 253.9 to 259.2 ps, with crossings of +42.5, +29.4, -43.5
@@ -253,7 +261,7 @@ So the issue's aim that every gated SRAM pin arrive no later than in
 release 1.2 is not met on the lane 1 store RAMs.
 
 SRAM clock arrivals, routed
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``runs/release_1_3/sram_arrivals.sh`` times release 1.2's final database
 (the ECO's, at 43fc959) and this call's, each with its own sign-off
@@ -290,7 +298,7 @@ buffer, two repeaters (36.4 and 28.6 ps) and the gate (30.7 ps). Each
 repeater adds a stage that the pin buffer of release 1.2 did not have.
 
 Pictures
---------
+~~~~~~~~
 
 The layout and the clock trees of the final database, from
 ``flow/report_run.sh`` (generated):
@@ -300,3 +308,48 @@ The layout and the clock trees of the final database, from
 
 .. image:: clock.png
    :width: 600
+
+Second one call
+---------------
+
+The same call ran from a clean clone of d54945c, which holds both fixes
+named above (the chain-head cells beside the first flip-flop, 191ec55, and
+release 1.2's core, e27d957), with ``build/`` linked to an empty folder at
+8 threads. It stopped after 118 min with status 2, in the ECO stage's
+functional repair session, before the final stage and the sign-off, so it
+gives no sign-off verdict and ``v1.3`` is not tagged on it.
+
+What it showed up to the stop, from its logs:
+
+* the floorplan kept release 1.2's core: "Core sized from the cells
+  265.194 x 133.920 um; kept at 265.572 x 133.920 um" (FLW-0911), and the
+  router's die is 269.892 x 138.24 um;
+* stage times: tree stage 10.7 min, global routing 22.8 min, detailed
+  routing 56.9 min at 30.1 GB, with no violation left;
+* the chain-head net: with the chain-head cells beside the first
+  flip-flop, the long wire of chain 3 is on ``scan_in_3_buffered`` (BUFx2,
+  130 um on M2 and M3), 193.9 ps at SS on the routed extraction of the
+  ECO stage's input, and no signal net is over 290 ps at SS, TT or FF
+  (worst 252.6 ps at SS, ``signal_slews.txt`` of the ECO stage), against
+  409.3 ps on the chain-head cell's net in the first call;
+* routed timing before the ECO, both corners loaded: setup -2.7 ps at SS,
+  hold +29.7 ps at SS and +7.8 ps at FF (functional mode).
+
+The stop: the functional repair session's setup repair (``repair_timing
+-setup``, which may take SLVT twins there) stopped OpenROAD with a
+segmentation fault on its first move, a buffering move on the path to
+``u_basis.scaled_error_q[19]``, in ``GlobalRouter::getPinGridPositions``
+under ``Rebuffer::rebufferPin``. Run again on the call's own inputs
+(``5_4_eco_clock.odb`` and its extraction) with buffering skipped, it
+stopped in ``GlobalRouter::addDirtyNet`` under the SLVT swap's
+``swapMaster``. On the first call the same repair took three SLVT twins
+without a fault; there one net (the clock ECO's split leaf) had no guide,
+and on the second every one of its 94,929 nets has one. Why the router
+is reached half set up was not traced further. Commit dfa6bd4 starts the
+global router on the saved guides (``global_route -start_incremental``) in
+the functional and the shift repair sessions and ends it after the
+repairs, as the route session already did. On the second call's inputs
+the functional session then took the SLVT twin of 3 cells (setup -2.7 to
++13.4 ps at SS, no hold miss), and the shift session, on its extraction,
+found no hold miss. The route session, the final stage and the sign-off
+were not run on that database.
