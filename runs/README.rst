@@ -59,6 +59,9 @@ d54945c     global route  8          -32.9     not read  met         0         n
 d54945c     detail route  8          -2.7      not read  +7.8 (FF)   0         0          not read    ``release_1_3``
 d54945c     ECO           8          stopped   not run   not run     0         not run    not read    ``release_1_3``
 d87557d     global route  4          -32.9     not read  met         0         not run    not read    ``sram_feed_trial``
+d87557d     detail route  4          -4.3      not read  +7.3 (FF)   0         0          not read    ``sram_feed_trial``
+d87557d     ECO           8          +12.5     not read  +7.3 (FF)   0         0          not read    ``sram_feed_trial``
+d87557d     sign-off      8          +12.5     0.00      +7.3 (FF)   0         0          13,275      ``sram_feed_trial``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -120,6 +123,7 @@ and shift mode's equals it (+5.7 ps).
 The d54945c rows come from the second one call, which stopped in the ECO
 stage's functional repair session on an OpenROAD segmentation fault; the
 detail-route row is the ECO stage's timing of its input with both corners
-loaded. The d87557d row is the tree-stage trial of the SRAM feeds, run
-from that call's placed database at 4 threads, with the ECO sessions of
-dfa6bd4; it is not a one call.
+loaded. The d87557d rows are the trial of the SRAM feeds, run from that
+call's placed database at 4 threads up to detailed routing and at 8
+after, with the ECO sessions of dfa6bd4; it is not a one call, and its
+sign-off, run without ``--record``, failed only ``record``.

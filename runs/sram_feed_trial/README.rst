@@ -102,10 +102,76 @@ The setup miss at global routing is the same path in both, off the SRAMs;
 the routed ECO stage repairs such a miss (+13.0 ps at SS on the 6ee210a
 call from -38.4 ps at global routing).
 
+Routed and signed off
+---------------------
+
+The trial went on from its global-route database: ``make route`` at 4
+threads once the release call's detailed routes were over, then ``make
+final`` at 8 threads with the ECO sessions of dfa6bd4, then ``signoff run
+signoff/tlc.toml -j 4`` without ``--record``, in the same clone. Detailed
+routing took 98 min at 4 threads (28.9 GB) and left no violation.
+
+The ECO stage's functional repair took the SLVT twin of 3 cells (setup
+-4.3 to +11.8 ps at SS before routing them), found no hold miss in either
+mode, and its route left no router violation; routed, functional setup
+was +12.5 ps at SS and hold +7.3 ps at FF.
+
+The sign-off ended ``SIGNOFF FAIL`` with 28 checks passed and one failed,
+``record``: without ``--record`` that check compares the run with
+``runs/signoff.csv``, which holds release 1.2's figures, and two of them
+differ beyond its tolerance (power 44.161 mW against 66.216 recorded, and
+10,582 excepted endpoints against 10,576). Every other check passed,
+``electrical``, ``slack``, ``clocks``, ``drc``, ``lvs``, ``bench`` (15 of
+15), ``gatesim`` (24 of 24), ``coverage`` and ``mutants`` (93.3% and 85%)
+among them. A one call passes ``--record``, which writes the file anew,
+so this does not count as a sign-off.
+
+=================================  ===========================
+Figure, sign-off of the trial      Value
+=================================  ===========================
+Setup, func, SS / TT / FF          +12.5 / +286.3 / +433.5 ps
+Hold, func, SS / TT / FF           +30.4 / +16.4 / +7.3 ps
+Setup, shift, SS / TT / FF         +3,853.3 / +4,189.5 / +4,371.4 ps
+Hold, shift, SS / TT / FF          +30.4 / +17.8 / +7.3 ps
+Clock slew at TT                   36.96 ps
+Power on the workload              44.161 mW
+Cell area                          13,275 um2
+Die                                37,310 um2 (269.892 x 138.24 um)
+Static IR drop                     1.21%
+Placed cells                       93,709
+=================================  ===========================
+
+Routed SRAM clock arrivals (``runs/release_1_3/sram_arrivals.sh`` against
+release 1.2's final database, each with its own sign-off extraction), in
+ps: every pin now arrives earlier than in release 1.2, at SS and at FF.
+
+===========================================  =======  =====  ======  =======  =====  ======
+Pin                                          1.2, SS  Trial  Change  1.2, FF  Trial  Change
+===========================================  =======  =====  ======  =======  =====  ======
+``g_lane[0].u_lane.u_active`` rclk           288.6    260.3  -28.3   188.6    168.6  -20.0
+``g_lane[0].u_lane.u_active`` wclk           288.5    260.7  -27.8   188.5    168.9  -19.6
+``g_lane[0].u_lane.u_store_even`` clk        286.8    261.4  -25.4   188.7    170.4  -18.3
+``g_lane[0].u_lane.u_store_odd`` clk         284.7    259.7  -25.0   187.2    169.3  -17.9
+``g_lane[1].u_lane.u_active`` rclk           295.1    270.1  -25.1   192.7    178.4  -14.4
+``g_lane[1].u_lane.u_active`` wclk           294.5    270.6  -23.9   192.2    178.8  -13.4
+``g_lane[1].u_lane.u_store_even`` clk        301.6    262.4  -39.2   204.1    171.6  -32.5
+``g_lane[1].u_lane.u_store_odd`` clk         303.7    264.2  -39.4   205.8    173.2  -32.6
+``u_delay.u_ram`` rclk                       276.1    258.1  -18.0   182.2    168.0  -14.2
+``u_delay.u_ram`` wclk (``clk_div2``)        355.2    333.3  -21.9   226.6    211.3  -15.3
+===========================================  =======  =====  ======  =======  =====  ======
+
+Hold cells by kind (``runs/release_1_3/hold_kinds.sh`` on the trial's
+final database, functional mode at SS): 1,972 in all, against 2,532 on the
+first one call (6ee210a): SRAM inputs 862 (1,361), register logic 541
+(573), scan hops 295 (332), input ports 246 (244), untimed 28 (19), clock
+gate enables 0 (3). The ECO added none.
+
 What was not run
 ----------------
 
-Detailed routing, the ECO, the final stage and the sign-off of the trial
-run after the release call's detailed routes, and their figures are added
-below when they land. The trial is not a one call from a clean checkout,
-and its stages after the tree ran at 4 threads.
+The trial is not a one call from a clean checkout: its stages up to
+placement are the release call's, its tree and route stages ran at 4
+threads, and its sign-off ran without ``--record``. The project scripts
+(``make own-checks``) and the views were not run on it;
+``tests/clock_report`` was started after the sign-off, and its figures
+are not in this record unless a line below gives them.
