@@ -172,6 +172,13 @@ What was not run
 The trial is not a one call from a clean checkout: its stages up to
 placement are the release call's, its tree and route stages ran at 4
 threads, and its sign-off ran without ``--record``. The project scripts
-(``make own-checks``) and the views were not run on it;
-``tests/clock_report`` was started after the sign-off, and its figures
-are not in this record unless a line below gives them.
+(``make own-checks``) and the views were not run on it, except
+``tests/clock_report``, which passed at SS, TT and FF. Its SS figures:
+``clk_core`` 256.1 to 317.0 ps (skew 60.9 ps, latest sink
+``u_delay.write_address[3]``, a register), ``clk_div2`` 333.3 to 389.6 ps
+(skew 56.3 ps), ``clk_div4`` 328.1 to 337.2 ps, and crossings of +74.0 ps
+(``clk_core`` to ``clk_div2``, ``u_config.start_request`` to
+``u_config.start``, 2 ps inside its 5% target of 76 ps), +37.3, -56.3
+and +46.9 ps. The first call's ``clk_core`` to ``clk_div2`` crossing was
++58.2 ps: with the ``clk_core`` sinks earlier, that crossing widened, and
+it is the figure with the least room.
