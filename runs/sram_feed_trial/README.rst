@@ -166,6 +166,21 @@ first one call (6ee210a): SRAM inputs 862 (1,361), register logic 541
 (573), scan hops 295 (332), input ports 246 (244), untimed 28 (19), clock
 gate enables 0 (3). The ECO added none.
 
+Signal slews on the trial's final database with the sign-off's extraction
+(``flow/report_run.sh``, case analysis lifted): no net over 290 ps at SS,
+TT or FF; the worst at SS is 247.3 ps (``_006835_``, a flip-flop's output
+with 3 loads). At TT one clock net is over 50 ps (``clock_leaves_TT.txt``
+of the same script); the sign-off's clock slew at TT is 36.96 ps.
+
+The layout (placement density) and the clock trees of the trial's final
+database, from ``flow/report_run.sh`` (generated):
+
+.. image:: layout.png
+   :width: 600
+
+.. image:: clock.png
+   :width: 600
+
 What was not run
 ----------------
 
