@@ -257,7 +257,7 @@ of its feed with two repeaters. On the second gated route, without the
 repeaters, that pin stood at 311.2 ps, but its gate's clock pin saw
 177.7 ps of slew at TT; the tree-stage trial had it at 293.9 ps on the
 estimate (``runs/sram_gate_trial``), which left the long wire's delay out.
-So the issue's aim that every gated SRAM pin arrive no later than in
+So the aim that every gated SRAM pin arrive no later than in
 release 1.2 is not met on the lane 1 store RAMs.
 
 SRAM clock arrivals, routed
