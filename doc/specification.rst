@@ -755,25 +755,26 @@ this share would be split between the levels, and the block is flat.
 The sign-off's power check times the routed block at TT with the activity
 of the sustained workload and adds the same fixed macro power. Release 1.2
 drew 66.2 mW, broken down as below by ``flow/report_power.py`` from that
-check's own tables (``runs/power_1_2.rst``, the one call at 43fc959). Every
+check's own tables (``runs/power_1_2.rst``, the one call at 43fc959), and
+release 1.3 drew 44.2 mW (``runs/release_1_3``, the one call at 3d1e78e). Every
 SRAM figure rests on the kit's typical-only SRAM models and on the fixed
 figure, so it is an estimate.
 
-=======================================  ==========================
-Group                                    Release 1.2 (mW)
-=======================================  ==========================
-SRAM clock pins (10 pins, ungated)       25.56
-SRAM other pins and leakage              0.91
-SRAM fixed macro power                   18.00
-Clock-tree buffers and inverters         5.11
-Clock gates, divider and multiplexers    0.06
-Register clock pins                      5.16
-Registers, other pins                    1.91
-Combinational logic                      8.95
-Hold cells                               0.41
-Standard-cell leakage                    0.15
-Total                                    66.23
-=======================================  ==========================
+=======================================  ================  ================
+Group                                    Release 1.2 (mW)  Release 1.3 (mW)
+=======================================  ================  ================
+SRAM clock pins (10 pins)                25.56 (ungated)   4.11 (gated)
+SRAM other pins and leakage              0.91              0.91
+SRAM fixed macro power                   18.00             18.00
+Clock-tree buffers and inverters         5.11              4.70
+Clock gates, divider and multiplexers    0.06              0.11
+Register clock pins                      5.16              5.16
+Registers, other pins                    1.91              1.91
+Combinational logic                      8.95              8.97
+Hold cells                               0.41              0.15
+Standard-cell leakage                    0.15              0.15
+Total                                    66.23             44.16
+=======================================  ================  ================
 
 Each SRAM clock pin costs 1.345 pJ per rise and per fall, whatever its
 enables do, so an ungated pin draws 2.69 mW at 1 GHz (1.35 mW for the delay

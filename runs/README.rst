@@ -62,6 +62,10 @@ d87557d     global route  4          -32.9     not read  met         0         n
 d87557d     detail route  4          -4.3      not read  +7.3 (FF)   0         0          not read    ``sram_feed_trial``
 d87557d     ECO           8          +12.5     not read  +7.3 (FF)   0         0          not read    ``sram_feed_trial``
 d87557d     sign-off      8          +12.5     0.00      +7.3 (FF)   0         0          13,275      ``sram_feed_trial``
+3d1e78e     global route  8          -32.9     not read  met         0         not run    not read    ``release_1_3``
+3d1e78e     detail route  8          -4.3      not read  +7.3 (FF)   0         0          not read    ``release_1_3``
+3d1e78e     ECO           8          +12.5     not read  +7.3 (FF)   0         0          not read    ``release_1_3``
+3d1e78e     sign-off      8          +12.5     0.00      +7.3 (FF)   0         0          13,275      ``release_1_3``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -127,3 +131,11 @@ loaded. The d87557d rows are the trial of the SRAM feeds, run from that
 call's placed database at 4 threads up to detailed routing and at 8
 after, with the ECO sessions of dfa6bd4; it is not a one call, and its
 sign-off, run without ``--record``, failed only ``record``.
+
+The 3d1e78e rows come from the third one call, ``make signoff
+SIGNOFF_ARGS=--record`` from an empty folder, which ended ``SIGNOFF PASS
+tlc`` (``release_1_3``, Third one call). Its detail-route row is the ECO stage's timing
+of its input with both corners loaded; its hold figures are the
+functional mode's at FF, and shift mode's equals them (+7.3 ps). Its
+figures in these columns equal the d87557d trial's, which ran the same
+clock and ECO scripts from the second call's placed database.
