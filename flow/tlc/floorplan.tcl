@@ -54,8 +54,13 @@ if {[info exists ::env(TLC_CORE_SIZE)] && $::env(TLC_CORE_SIZE) ne ""} {
       abs($fixed_height / (8 * $row_height) - round($fixed_height / (8 * $row_height))) > 1e-6} {
     utl::error FLW 912 "TLC_CORE_SIZE $::env(TLC_CORE_SIZE) is not a whole number of sites by a whole number of 8 rows."
   }
-  set width $fixed_width
-  set height $fixed_height
+  # Through the same expressions as the sized core, so that the edges and
+  # the pin tracks below get the same floating-point values as release
+  # 1.2's: from the literal 133.92 the height's last bit differs, and five
+  # west pins whose spread falls on half a track rounded one M4 track lower
+  # (the third one call of release 1.3, at 3d1e78e).
+  set width [expr {round($fixed_width / $site_width) * $site_width}]
+  set height [expr {round($fixed_height / (8 * $row_height)) * 8 * $row_height}]
 }
 set left $margin
 set bottom $margin
