@@ -561,3 +561,14 @@ same five survivors. The scan shift simulation (``--full``) passed on all
 8 chains, and the scan capture simulation matched 19,788 captured bits of
 9,894 flip-flops against the RTL. The call's sign-off failed on one signal
 slew (``electrical``), so these are not signed-off results.
+
+On the routed gates of the third release 1.3 one call (commit 3d1e78e,
+``runs/release_1_3``) the sign-off, which passed, ran the bench 15 of 15,
+the gate simulation 24 of 24, coverage at 100% of lines and branches and
+the mutant draw at 28 of 30 (93.3%) and 17 of 20 in control logic (85%),
+with the same five survivors. The scan shift simulation (``--full``)
+passed on all 8 chains, and the scan capture simulation matched 19,724
+captured bits of 9,894 flip-flops against the RTL, with 64 bits that the
+RTL leaves undefined and so were not compared (the first call compared
+19,788); which flip-flops hold those 64 bits was not listed. Release 1.3
+is not signed off, since two view checks failed on five pin positions.

@@ -1,10 +1,318 @@
 One calls of release 1.3
 ========================
 
-Two one calls of ``make signoff SIGNOFF_ARGS=--record`` have run for release
-1.3. The first, at 6ee210a, ended ``SIGNOFF FAIL``; its record is the main
-part of this file. The second, at d54945c, stopped in the ECO stage before
-any sign-off (Second one call, at the end).
+Three one calls of ``make signoff SIGNOFF_ARGS=--record`` have run for
+release 1.3. The third, at 3d1e78e, ended ``SIGNOFF PASS tlc`` and is the
+release (Third one call, first below). The first, at 6ee210a, ended
+``SIGNOFF FAIL``, and the second, at d54945c, stopped in the ECO stage
+before any sign-off; their records follow it. ``power.txt``,
+``layout.png`` and ``clock.png`` are the first call's; the third call's
+files carry its commit in their names.
+
+Third one call: release 1.3
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in one call from a clean clone
+of commit 3d1e78e, with ``build/`` linked to an empty folder, at 8 threads
+and with no step by hand. That commit holds the fixes named in the two
+calls below (the chain-head cells beside the chain's first flip-flop,
+191ec55; release 1.2's core, e27d957; the ECO sessions started on the
+saved guides, dfa6bd4) and the SRAM feeds taken one tree level up for
+each repeater (d87557d, ``runs/sram_feed_trial``). The sign-off's verdict
+is **SIGNOFF PASS tlc**: 28 checks passed, and ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` were not applicable
+(``record`` wrote 15 figures to ``runs/signoff.csv``, which is brought
+into main from this call). The call ended with status 2 after 330 min
+(peak 35.2 GB): after the sign-off, two project scripts failed,
+``tests/views`` and ``make compare-abstract``, both on the positions of
+five west pins (below). Release 1.3 is therefore not signed off and
+``v1.3`` is not tagged. Every figure in this section comes from that call
+unless a line says otherwise.
+
+Stage times and memory, from the stage logs: global placement 6.2 min,
+tree stage 12.2 min, global routing 22.8 min, detailed routing 69.8 min
+(62.1 min in the router) at 30.6 GB peak with no violation left, then
+the ECO stage, the final stage and the sign-off (50.2 min). The
+floorplan kept release 1.2's core (FLW-0911: "Core sized from the cells
+265.194 x 133.920 um; kept at 265.572 x 133.920 um"), and the die is
+269.892 x 138.240 um.
+
+The ECO stage (``eco/eco.rpt``): routed setup at SS was -4.3 ps before
+it; its setup repair took the SLVT twin of 3 cells, and setup was
++12.5 ps after its route. Functional hold was +7.3 ps at FF and shift
+hold +7.3 ps at FF, with no hold repair needed in either mode. The
+router's check over the die kept no marker, and the ECO's route ended
+with no violation. No signal net was over 290 ps at SS on the global
+route estimate (worst 230.3 ps) or on the routed extraction.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+===============================  =====================================================
+Script                           Result in this call
+===============================  =====================================================
+``tests/scan_shift --full``      pass, 8 chains: five of 1,376, two of 1,401, one of 212
+``tests/scan_capture``           pass, 19,724 bits of 9,894 flip-flops match the RTL,
+                                 64 bits undefined by the RTL
+``tests/clock_report``           pass at SS, TT and FF (below)
+``tests/slvt_share``             pass, 0.80% of 93,709 cells
+``tests/views``                  fail: ``doc/pin_order.rst`` differs (five pins)
+``tests/fourstate``              pass, 143 signals in each of 3 runs
+``tests/reset20``                pass, 20 of 20
+``tests/sram_gates``             pass, workload and hops
+``make check-final``             pass (floorplan check of the final database)
+``make compare-abstract``        fail: 10 differences (five pins, two lines each)
+===============================  =====================================================
+
+The pins
+~~~~~~~~
+
+``make compare-abstract`` found the outline (269.892 x 138.24 um) and 127
+pin order rows, with five pins that differ::
+
+   pin order line 39: 'ref_a_i[7] input west M4 1509 0.084 72.444' for 'ref_a_i[7] input west M4 1510 0.084 72.492'
+   pin order line 49: 'ref_a_q[5] input west M4 1788 0.084 85.836' for 'ref_a_q[5] input west M4 1789 0.084 85.884'
+   pin order line 59: 'ref_b_i[2] input west M4 2067 0.084 99.228' for 'ref_b_i[2] input west M4 2068 0.084 99.276'
+   pin order line 69: 'ref_b_q[0] input west M4 2346 0.084 112.620' for 'ref_b_q[0] input west M4 2347 0.084 112.668'
+   pin order line 79: 'ref_b_q[10] input west M4 2625 0.084 126.012' for 'ref_b_q[10] input west M4 2626 0.084 126.060'
+
+Each of the five is one M4 track (48 nm) lower than in release 1.2; the
+other 122 signal pins and the pin order are the same. The floorplan
+spreads each group of pins evenly along its stretch of the edge and
+rounds each place to the nearest track. Since e27d957 it keeps release
+1.2's core from ``TLC_CORE_SIZE`` (``265.572 133.92``), and it took the
+height from that literal: 133.91999999999999 as a double, against
+release 1.2's 133.92000000000002, computed as 62 x 8 x 0.27 um. The
+five pins are those whose place in the spread is within that last bit of
+half a track, so their rounding went the other way. Commit ab5eaa1
+computes the kept core through the same expressions as the sized one.
+``runs/release_1_3/floorplan_pins.sh``, which compares the centre of
+every signal pin of a database with release 1.2's pin order, passes on
+the floorplan stage of ab5eaa1 (``make floorplan`` at 8 threads in an
+empty folder: 127 pins compared, 0 differ) and fails on this call's
+floorplan database with the same five pins. A one call of ab5eaa1 or
+later has not run, so the rest of the flow has not been through it.
+The views of the second call were not checked, since it stopped in the
+ECO stage.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+=================================  =======================  =======================  ========================
+Figure                             Release 1.2 (43fc959)    First call (6ee210a)     This call (3d1e78e)
+=================================  =======================  =======================  ========================
+Verdict                            SIGNOFF PASS             SIGNOFF FAIL             SIGNOFF PASS
+Bench runs                         15 of 15                 15 of 15                 15 of 15
+Gate simulation                    24 of 24                 24 of 24                 24 of 24
+Mutants caught                     90% and 85%              93.3% and 85%            93.3% and 85%
+Coverage                           100%                     100%                     100% of lines, branches
+Setup, func, SS / TT / FF          +17.4 ps worst (SS)      +13.0 / +300.7 / +449.4  +12.5 / +286.3 / +433.5 ps
+Hold, func, SS / TT / FF           +6.4 ps worst (FF)       +34.2 / +19.1 / +5.7     +30.4 / +16.4 / +7.3 ps
+Setup, shift, SS / TT / FF         --                       +3,984.5 / +4,276.6 /    +3,853.3 / +4,189.5 /
+                                                            +4,434.9                 +4,371.4 ps
+Hold, shift, SS / TT / FF          +11.4 ps worst (FF)      +38.8 / +22.1 / +5.7     +30.4 / +17.8 / +7.3 ps
+Clock slew at TT                   45.0 ps                  33.5 ps                  37.0 ps
+Signal slew, SS / TT / FF          307.3 ps (SS)            409.3 / 286.1 / 231.5    247.3 / 235.6 / 233.8 ps
+Power on the workload              66.2 mW                  44.214 mW                44.161 mW (goal 46.0)
+Cell area                          13,545.6 um2             13,299 um2               13,275 um2 (goal 13,546)
+Static IR drop                     2.18%                    pass                     1.21%
+DRC, LVS, routing                  clean                    clean                    clean
+Cells after synthesis              --                       92,905                   92,905
+Placed cells                       93,159                   --                       93,709
+=================================  =======================  =======================  ========================
+
+The figures are the sign-off's own (``report.json`` and
+``timing/*/*/sta.tsv`` in ``build/signoff/tlc``). The worst signal slews
+are on ``_131672_/A`` at SS and on lane 1's SRAM gate's ``SE`` pin at TT
+and FF (the ``electrical`` items).
+
+The ten worst routed signal slews at SS, and the worst at TT and FF, from
+``flow/report_run.sh`` on this call's final database with the sign-off's
+extraction (case analysis lifted)::
+
+     routed SS: 0 nets over 290 ps
+        247.3  _006835_                           SDFHx1_L       3 loads  held -
+        240.8  net8901                            BUFx12f_L     11 loads  held func,shift
+        233.6  _003708_                           SDFHx1_L       8 loads  held -
+        233.0  net11055                           BUFx2_L       32 loads  held -
+        230.6  _008456_                           SDFHx1_L       6 loads  held -
+        230.5  net10952                           BUFx3_L       32 loads  held -
+        230.1  net11004                           BUFx2_L       32 loads  held -
+        230.1  _043310_                           INVx1_L        4 loads  held -
+        228.4  _007665_                           SDFHx1_L       3 loads  held -
+        228.4  _008157_                           SDFHx1_L       7 loads  held -
+     routed TT: 0 nets over 290 ps
+        235.6  net8901                            BUFx12f_L     11 loads  held func,shift
+     routed FF: 0 nets over 290 ps
+        233.8  net8901                            BUFx12f_L     11 loads  held func,shift
+
+No signal net is over 290 ps at any corner. ``net8901``, held by case
+analysis in both modes, is the worst at TT and FF on this listing; the
+sign-off's ``electrical`` items name the lane 1 SRAM gate's ``SE`` pin
+(235.6 ps at TT, 233.8 ps at FF), a load of that net.
+
+Clock pin slew at TT on the routed extraction (``clock_leaves_TT.txt`` of
+the same script, which estimates each net's R and C from the flow's layer
+values): one clock net of 595 is over 50 ps, ``clknet_1_0__leaf_clk_div2``
+at 53.2 ps with 5 sinks, and the ECO stage's list gives the same net at
+53.2 ps with none over 60 ps. The sign-off's ``clocks`` check, on its own
+timing, gives 37.0 ps worst at TT against 60 ps.
+
+Power
+~~~~~
+
+``power_3d1e78e.txt`` is written by ``flow/report_power.py`` from this
+call's sign-off folder and final netlist (generated; rerun with
+``flow/report_power.py build/signoff/tlc build/tlc/6_final.v OUT``). In mW
+at TT on the locked workload, group by group:
+
+=======================================  ===========  ==========  =========
+Group                                    Release 1.2  First call  This call
+=======================================  ===========  ==========  =========
+SRAM clock pins                          25.56        4.11        4.11
+SRAM other pins and leakage              0.91         0.91        0.91
+SRAM fixed macro power                   18.00        18.00       18.00
+Clock-tree buffers and inverters         5.11         4.73        4.70
+Clock gates, divider and multiplexers    0.06         0.11        0.11
+Register clock pins                      5.16         5.16        5.16
+Registers, other pins                    1.91         1.92        1.91
+Combinational logic                      8.95         8.91        8.97
+Hold cells                               0.41         0.21        0.15
+Standard-cell leakage                    0.15         0.15        0.15
+Total                                    66.23        44.21       44.16
+=======================================  ===========  ==========  =========
+
+The SRAM rows equal the first call's: the store RAMs' pins draw nothing
+on the workload, the active RAMs' 1.006 mW each and the delay RAM's
+0.042 mW each. They rest on the kit's typical-only SRAM models and on the
+fixed figure, so they are estimates.
+
+Hold cells
+~~~~~~~~~~
+
+``runs/release_1_3/hold_kinds.sh`` on this call's build counts 1,972 hold
+cells, against 5,405 in release 1.2 and 2,532 in the first call. By
+stage: tree stage 1,634 functional and 43 shift (28 chain-head cells and
+15 by the repair), global routing 295 (1 of them by the shift repair),
+ECO 0.
+By the path each serves, timed in the functional mode at SS:
+
+==================  ===========  ==========  =========
+Path served         Release 1.2  First call  This call
+==================  ===========  ==========  =========
+SRAM input          2,058        1,361       862
+Register logic      2,313        573         541
+Scan hop (SI)       775          332         295
+Input port          259          244         246
+Clock-gate enable   0            3           0
+No timed path       0            19          28
+All                 5,405        2,532       1,972
+==================  ===========  ==========  =========
+
+In the functional mode 28 cells have no timed path through them, as many
+as the chain-head cells; their names were not compared. In the shift mode
+the 246 functional input-port cells have no timed path instead, and the
+28 serve input ports. At FF the split of the tree stage's cells moves by
+up to 16 between SRAM input and register logic; the total is the same.
+
+The shift repair added 44 cells in all (28 at the chain heads and 15 by
+the repair at the tree stage, 1 after global routing;
+``base/shift_repair.rpt``), against the target of at most 300.
+
+Clock report
+~~~~~~~~~~~~
+
+The call's own ``tests/clock_report`` passed at SS, TT and FF. At SS:
+
+========================================  ===========  ==========  =========  ======  =====
+Figure at SS                              Release 1.2  First call  This call  Target  Limit
+========================================  ===========  ==========  =========  ======  =====
+``clk_core`` insertion                    328.6 ps     327.8 ps    317.0 ps   332     350
+``clk_div2`` insertion                    415.3 ps     393.8 ps    389.6 ps   399     420
+``clk_div4`` insertion                    348.8 ps     339.8 ps    337.2 ps   399     420
+skew ``clk_core``                         76.6 ps      69.6 ps     60.9 ps    76      80
+skew ``clk_div2``                         --           58.7 ps     56.3 ps    76      80
+skew ``clk_div4``                         --           6.1 ps      9.1 ps     76      80
+crossing ``clk_core`` > ``clk_div2``      --           +58.2 ps    +74.0 ps   76      80
+crossing ``clk_core`` > ``clk_div4``      --           +45.3 ps    +37.3 ps   76      80
+crossing ``clk_div4`` > ``clk_core``      --           -59.4 ps    -56.3 ps   76      80
+crossing ``clk_div4`` > ``clk_div2``      --           +41.3 ps    +46.9 ps   76      80
+========================================  ===========  ==========  =========  ======  =====
+
+At TT ``clk_core`` spans 197.8 to 246.4 ps, ``clk_div2`` 254.6 to 301.9 ps
+and ``clk_div4`` 249.0 to 257.0 ps, with crossings of +55.2, +25.6, -40.8
+and +38.5 ps; at FF 165.8 to 213.1, 211.3 to 254.3 and 205.0 to 212.4 ps,
+with crossings of +44.7, +18.3, -30.6 and +34.7 ps. The sinks that set
+the figures at SS:
+
+======================  ================================================================
+Figure end              Sink
+======================  ================================================================
+``clk_core`` earliest   ``g_lane[1].u_lane.update_q_products[88]`` (256.1 ps)
+``clk_core`` latest     ``u_delay.write_address[3]`` (317.0 ps)
+``clk_div2`` earliest   ``u_delay.u_ram.u_macro/wclk`` (333.3 ps)
+``clk_div2`` latest     ``u_frontend.u_halfband.g_part[1].partial_sum[14]`` (389.6 ps)
+``clk_div4``            ``u_output.word_i[11]`` to ``u_output.word_i[2]``
+core to div2 pair       ``u_config.start_request`` to ``u_config.start``
+core to div4 pair       ``u_sum.estimate_i[2]`` to ``u_output.held_i[2]``
+div4 to core pair       ``u_output.error_q[4]`` to ``u_basis.error_core_q[4]``
+div4 to div2 pair       ``u_config.nco_word[3]`` to ``u_frontend.u_nco.phase[15]``
+======================  ================================================================
+
+The latest ``clk_core`` sink is no longer an SRAM pin (lane 1's odd store
+RAM in the first call, 327.8 ps): with the SRAM feeds taken higher up the
+tree, every SRAM pin comes earlier, and ``clk_core`` insertion fell by
+10.8 ps and its skew by 8.7 ps. The ``clk_core`` to ``clk_div2`` crossing
+widened from +58.2 to +74.0 ps on the same pair of registers,
+``u_config.start_request`` to ``u_config.start``. That figure is 2 ps
+inside its 76 ps target and 6 ps inside the limit; why it widened was not
+traced (the arrivals of the two registers were not compared between the
+calls).
+
+SRAM clock arrivals, routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's build folder was not at hand for this call, so
+``runs/release_1_3/sram_arrivals.sh`` was run with this call's final
+database and extraction on both sides, and its table is set beside the
+release 1.2 columns of the first call's table below, which the same
+script wrote from release 1.2's final database (43fc959) and its own
+extraction. Late arrival in ps, functional mode:
+
+===========================================  ===========  =========  ======  ===========  =========  ======
+Pin                                          1.2, SS      This, SS   Change  1.2, FF      This, FF   Change
+===========================================  ===========  =========  ======  ===========  =========  ======
+``g_lane[0].u_lane.u_active`` rclk           288.6        260.3      -28.3   188.6        168.6      -20.0
+``g_lane[0].u_lane.u_active`` wclk           288.5        260.7      -27.8   188.5        168.9      -19.6
+``g_lane[0].u_lane.u_store_even`` clk        286.8        261.4      -25.4   188.7        170.4      -18.3
+``g_lane[0].u_lane.u_store_odd`` clk         284.7        259.7      -25.0   187.2        169.3      -17.9
+``g_lane[1].u_lane.u_active`` rclk           295.1        270.1      -25.0   192.7        178.4      -14.3
+``g_lane[1].u_lane.u_active`` wclk           294.5        270.6      -23.9   192.2        178.8      -13.4
+``g_lane[1].u_lane.u_store_even`` clk        301.6        262.4      -39.2   204.1        171.6      -32.5
+``g_lane[1].u_lane.u_store_odd`` clk         303.7        264.2      -39.5   205.8        173.2      -32.6
+``u_delay.u_ram`` rclk                       276.1        258.1      -18.0   182.2        168.0      -14.2
+``u_delay.u_ram`` wclk (``clk_div2``)        355.2        333.3      -21.9   226.6        211.3      -15.3
+===========================================  ===========  =========  ======  ===========  =========  ======
+
+Every pin arrives earlier than in release 1.2 at SS and at FF: by at
+least 18.0 ps at SS and 13.4 ps at FF, and the lane 1 store RAMs, which
+arrived 24.1 ps late in the first call, by 39.2 ps or more at SS. The aim
+that no gated SRAM pin arrive later than in release 1.2 is met. The
+script's own verdict in this run compares the call with itself (0 of 10
+pins later, by construction); the comparison with release 1.2 is the
+subtraction above, from rounded figures.
+
+Pictures
+~~~~~~~~
+
+The layout and the clock trees of this call's final database, from
+``flow/report_run.sh`` (generated):
+
+.. image:: layout_3d1e78e.png
+   :width: 600
+
+.. image:: clock_3d1e78e.png
+   :width: 600
 
 First one call
 --------------
