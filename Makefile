@@ -165,7 +165,7 @@ image: $(WORK)/3_place.odb
 		openroad -no_init -no_settings -gui flow/layout_image.tcl
 
 # Model and case files
-.PHONY: model-check function reset20 fourstate sram-gates ci signoff own-checks check-final
+.PHONY: model-check function restarts reset20 fourstate sram-gates ci signoff own-checks check-final
 model-check:
 	python3 model/test_model.py
 	python3 model/generate.py --check
@@ -173,6 +173,11 @@ model-check:
 # Testbench, coverage and mutants on the RTL
 function:
 	signoff run signoff/tlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+
+# The restart case as a bench run of its own, and its self-test
+restarts:
+	tests/restarts/run.sh
+	tests/restarts/run.sh --self-test
 
 # Project simulations of the reset and divider behaviour
 reset20:
@@ -196,7 +201,7 @@ check-final: $(WORK)/6_final.odb $(FLOW_SETTINGS)
 # each project script runs, and the target fails at the end if any of them
 # failed.
 OWN_CHECKS = "tests/scan_shift/run.sh --full" tests/scan_capture/run.sh tests/clock_report/run.sh tests/slvt_share/run.sh \
-	tests/views/run.sh tests/fourstate/run.sh tests/reset20/run.sh tests/sram_gates/run.sh
+	tests/views/run.sh tests/fourstate/run.sh tests/reset20/run.sh tests/sram_gates/run.sh tests/restarts/run.sh
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 signoff: $(WORK)/6_final.odb
@@ -216,7 +221,7 @@ own-checks: $(WORK)/6_final.odb
 	echo "own checks passed"
 
 # Continuous integration
-ci: model-check function reset20 fourstate sram-gates place early check-floorplan check-floorplan-refuses
+ci: model-check function restarts reset20 fourstate sram-gates place early check-floorplan check-floorplan-refuses
 
 # Pins, pin order and outline of the views against release 1.2's abstract
 .PHONY: compare-abstract

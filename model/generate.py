@@ -312,9 +312,15 @@ def stimulus_line(line):
     return text
 
 
-def write_case(case, radio, folder):
-    """Fill in the radio, run the model and write the three case files."""
+def write_case(case, radio, folder, forced=None):
+    """Fill in the radio, run the model and write the three case files.
+
+    forced maps a sample's line to the RX value that it carries instead of the radio's.
+    """
     truth = radio.fill()
+    for line, (rx_i, rx_q) in (forced or {}).items():
+        case.lines[line]["rx_i"] = rx_i
+        case.lines[line]["rx_q"] = rx_q
     expected, trace = model.simulate(cycles_of(case))
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -802,7 +808,84 @@ def clearsets(folder):
         assert trace.samples[differing[-1]]["line"] < following[0] + 3 * model.SLOT_LINES, name
 
 
-GENERATORS = (workload, hops, config, reset, resets, divsync, delay, nco, fullscale, step, clearsets)
+def without_restart_update(cycles, lanes, start):
+    """Return the expected pins of a model that leaves out u(n), and so the update, of the slot at line start."""
+
+    class Early(model.Canceller):
+        def open_slot(self, line, slot, sample):
+            self.early = line == start
+            return super().open_slot(line, slot, sample)
+
+        def regressors(self, words):
+            # The slot's first call takes u(n) for the update
+            if self.early:
+                self.early = False
+                words = [model.ZERO_WORD] * len(words)
+            return super().regressors(words)
+
+    # Swap the model's canceller for the run only
+    original = model.Canceller
+    model.Canceller = Early
+    try:
+        expected, _ = model.simulate(cycles, lanes)
+    finally:
+        model.Canceller = original
+    return expected
+
+
+def restarts(folder):
+    case = Case("restarts", 31)
+    case.release(1)
+    case.phase("adapt on channel 36 (group 18), delay 2")
+    case.pre(tune(36) + [(model.STEP, 120), (model.DELAY, 2), (model.ENABLE, 1)])
+    case.slots(30)
+    case.slot([(model.DELAY, 2)])
+    case.phase("large error where a rewritten delay acts")
+    rewritten = len(case.lines)
+    case.slots(40)
+    case.slot([(model.DELAY, 5)])
+    case.phase("large error where a new delay acts")
+    moved = len(case.lines)
+    case.slots(40)
+    case.slot(tune(30))
+    case.phase("large error in a hop to group 15")
+    away = len(case.lines)
+    case.slots(40)
+    case.slot(tune(37))
+    case.phase("large error in the hop back to group 18")
+    back = len(case.lines)
+    case.slots(40)
+    case.slot([(model.NCO_WORD, nco_word(37))])
+    case.phase("large error where the NCO word is rewritten")
+    rewound = len(case.lines)
+    case.slots(40)
+    case.slot(tune(31))
+    case.phase("hop to group 15 again")
+    case.slots(40)
+
+    # Put a full-scale RX sample, and so a large error, in each restart slot
+    forced = {rewritten: (2047, -2048), moved: (-2048, 2047), away: (2047, -2048),
+              back: (-2048, -2048), rewound: (2047, 2047)}
+    radio = Radio(case, delay=2, noise=0.2)
+    write_case(case, radio, folder, forced)
+
+    # Check that each restart slot's update reaches the pins, at two and three lanes
+    cycles = cycles_of(case)
+    for lanes in (2, 3):
+        expected, _ = model.simulate(cycles, lanes)
+        for name, start in (("rewritten delay", rewritten), ("new delay", moved), ("hop away", away),
+                            ("hop back", back), ("rewritten NCO word", rewound)):
+            early = without_restart_update(cycles, lanes, start)
+            differing = [line for line in range(len(cycles))
+                         if expected[line][0] == model.SAMPLE and expected[line] != early[line]]
+            largest = max((abs(expected[line][index] - early[line][index])
+                           for line in differing for index in (1, 2)), default=0)
+            print(f"  {lanes} lanes, {name}: {len(differing)} cleaned samples differ without the restart slot's"
+                  f" update, by up to {largest} LSB")
+            assert differing, f"the update of the {name} slot never reaches the pins at {lanes} lanes"
+
+
+GENERATORS = (workload, hops, config, reset, resets, divsync, delay, nco, fullscale, step, clearsets, restarts)
 
 
 def generate(target):

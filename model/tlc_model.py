@@ -244,7 +244,8 @@ class Canceller:
         self.delay = packet.get(DELAY, self.delay)
         self.enable = packet.get(ENABLE, self.enable)
 
-        # Restart the front end and the delay validity
+        # Take u(n) for this slot's update, then restart the front end and the delay validity
+        previous = self.regressors(self.tap_line[:-1])
         if restart:
             self.front_end.restart(self.nco_word)
         if restart or moved:
@@ -269,7 +270,6 @@ class Canceller:
         index = slot + 1 - 3 - self.delay
         self.tap_line = [self.words[index] if index >= self.valid_from else ZERO_WORD] + self.tap_line[:-1]
         current = self.regressors(self.tap_line[:-1])
-        previous = self.regressors(self.tap_line[1:])
         scaled = ((error[0] * self.normalized_step) >> 10, (error[1] * self.normalized_step) >> 10)
 
         # Run the pass: first load, clear, hop swap or ordinary update

@@ -136,7 +136,7 @@ module basis_unit #(
     .gated_clk(work_clk)
   );
 
-  // Open the tap clock at edge 11 for the clear and edge 42 for the shift
+  // Open the tap clock at edge 11 for the new terms and edge 42 for the shift
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_enable <= 1'b0;
@@ -312,12 +312,13 @@ module basis_unit #(
     end
   end
 
-  // Clear the tap lines at 11 on a restart, shift them in at 42
+  // Shift the tap lines at 42, or clear them there on a restart
   // The shift waits for the end of the pass, so that taps hold u(n) and
-  // fresh with the taps gives u(n + 1) throughout the pass.
+  // fresh with the taps gives u(n + 1) throughout the pass. A restart keeps
+  // u(n) for the update of its own slot; u(n + 1) then reads zero.
   always_ff @(posedge tap_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      if (rst || (!tap_shift && taps_clear)) begin
+      if (rst || (tap_shift && taps_clear)) begin
         for (int tap = 0; tap < TAPS; tap++) begin
           taps[group][tap] <= '0;
         end
@@ -346,6 +347,7 @@ module basis_unit #(
   end
 
   // Step the regressor indices, u(n) from 12 and u(n + 1) from 18
+  // After a restart u(n + 1) is zero.
   always_ff @(posedge work_clk) begin
     if (rst || cycle == 6'd10) begin
       old_index <= '0;
@@ -365,7 +367,7 @@ module basis_unit #(
   always_ff @(posedge work_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       regressor_old[lane] <= old_choice[lane][old_index];
-      regressor_new[lane] <= new_choice[lane][new_index];
+      regressor_new[lane] <= taps_clear ? '0 : new_choice[lane][new_index];
     end
   end
 

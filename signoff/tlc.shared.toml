@@ -56,3 +56,9 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# Restart-slot updates, a bench run beyond the twelve that design.json may list
+[[extra_bench]]
+top = "tlc_tb"
+files = ["tb/tlc_tb.sv"]
+plusargs = ["+test=restarts"]
