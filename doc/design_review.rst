@@ -141,8 +141,8 @@ Cases from a second reading
        must restart its phase at the start of the same slot. The rule is in
        the specification and the integration notes.
      - Bench run ``test=hops``: a return to a saved channel, with leakage
-       made by a receiver model that follows the rule, cancels at once
-       (passes). The rule binds the radio, so the top level must keep it.
+       made by a receiver model that follows the rule, cancels once the tap
+       lines refill (passes). The rule binds the radio, so the top level must keep it.
 
 Clear stored sets (release 1.2)
 -------------------------------

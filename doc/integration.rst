@@ -212,9 +212,12 @@ after the packet that carries the word, and writing the same word again
 restarts it too. When the radio retunes, its receive mixer must restart its
 own phase at the start of the same slot. The phase between the two mixers
 is then the same at every visit to a channel, and a coefficient set
-restored from the store cancels at once. If the two mixers restart at
-different times, a restored set is rotated and can add to the leakage
-instead of removing it. The rule comes from the specification (section NCO
+restored from the store cancels without new learning once the tap lines
+hold words made after the retune. For a hop that takes effect in slot m,
+the estimate is zero for samples m + 1 to m + 2 + D, and it uses the whole
+set from sample m + 2 + D + T, where T is the number of taps per term. If
+the two mixers restart at different times, a restored set is rotated and
+can add to the leakage instead of removing it. The rule comes from the specification (section NCO
 and mixer).
 
 The testbench writes the hop channel and the NCO word in one packet. For a
@@ -348,8 +351,10 @@ given in the specification (section Resets).
 ===============  ============  ===================================================
 Ports            Domain        While the domain is in reset
 ===============  ============  ===================================================
-``ref_*``        ``clk_div2``  ignored, and after release until the first type-0
-                               RX sample is accepted
+``ref_*``        ``clk_div2``  ignored, and after release before the
+                               ``clk_div2`` cycle that starts when the first
+                               type-0 sample stands at the west pins (core
+                               cycle 0 of slot s0)
 ``rx_*``         ``clk_div4``  ignored, up to the first word that the interface
                                description (section Reset) names
 ``clean_*``      ``clk_div4``  ``clean_valid`` low and ``clean_i``, ``clean_q``

@@ -64,8 +64,11 @@ Reset
 Hold ``rst_n`` low for at least 80 ``clk_core`` cycles. The first RX word
 that the block accepts is the one at the pins in the ``clk_div4`` cycle
 that ends at the third ``clk_div4`` rising edge after ``rst_n`` rises. Words
-before it are ignored. The reference ports are ignored until the first
-type-0 sample is accepted. ``clean_valid`` is low throughout reset.
+before it are ignored. The reference ports are ignored before the
+``clk_div2`` cycle that starts when the first type-0 sample stands at the
+west pins (core cycle 0 of slot s0). ``clean_valid`` is low, with
+``clean_i`` and ``clean_q`` zero, from the first ``clk_div4`` rising edge
+after ``rst_n`` falls.
 
 RX words
 --------
@@ -76,7 +79,9 @@ A word is taken when ``rx_valid`` is high at a ``clk_div4`` rising edge.
 ``rx_type``  Meaning
 ===========  ============================================================
 0            RX sample (``rx_i``, ``rx_q``), at the start of a slot
-1            configuration word, in any of the 15 cycles between samples
+1            configuration word, in any of the 15 cycles between samples.
+             In the start cycle of a slot without a sample it joins the
+             packet that takes effect in the next slot.
 ===========  ============================================================
 
 The first type-0 sample after reset starts the slot grid, and every later
@@ -122,9 +127,11 @@ Field written                 Effect in slot m (the slot after the packet)
 hop channel, other group      hop swap in the pass of slot m
 hop channel, same group       none
 NCO word                      front end restarts from reference sample 32m,
-                              tap lines cleared, delay restarts
+                              tap lines read zero from u(m + 1), delay
+                              restarts
 step size                     used from nstep(m + 1)
-reference delay               tap lines cleared, delay restarts
+reference delay               tap lines read zero from u(m + 1), delay
+                              restarts
 enable                        applies from sample m
 clear stored sets             the pass of slot m runs as the first pass after
                               reset: every group valid bit is cleared, the
@@ -160,8 +167,8 @@ The east pins then follow the rules of functional mode with one
 can accept after a reset is the one at the pins at the first edge after
 ``rst_n`` rises, a slot is 16 ``scan_clk`` cycles, and each accepted sample
 gives its cleaned sample in the second ``scan_clk`` cycle after the one in
-which it stood at the pins, equal to the RX sample while the block is
-disabled. Cleaned values
+which it stood at the pins, equal to 4 times the RX sample while the block
+is disabled. Cleaned values
 that depend on the estimate are not defined in test mode, because the core
 and the divided domains run at one rate there.
 

@@ -118,7 +118,9 @@ Minimum ``rst_n`` low     80 ``clk_core`` cycles
                           ``rst_n`` rises
 First accepted RX word    the one captured at the third ``clk_div4`` rising
                           edge after ``rst_n`` rises
-Reference ports           ignored until the first type-0 sample is accepted
+Reference ports           ignored before the ``clk_div2`` cycle that starts
+                          when the first type-0 sample stands at the west
+                          pins (core cycle 0 of slot s0)
 ========================  ==================================================
 
 The minimum length covers one ``div_sync`` interval (64 cycles) with a
@@ -322,9 +324,10 @@ sample n it reads address (n - 3 - D) mod 64 in slot n - 1, at core cycle
 
 where v is the first valid word. v is set to m at slot s0, at every start of
 the front end, and at every slot m in which a reference delay D takes
-effect. In that slot the tap lines are also cleared. After any of these
-events the tap lines therefore read zero until the first word made wholly
-after the event has travelled through the whole delay.
+effect. The pass of slot m still updates with u(m), and the tap lines read
+zero from u(m + 1) on. After any of these events the tap lines therefore
+read zero until the first word made wholly after the event has travelled
+through the whole delay.
 
 The write of w(s) happens in slot s + 1 and the read of the same address
 happens in slot s + 3 + D, so for D = 0 to 62 the two never fall in one slot.

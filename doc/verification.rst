@@ -27,7 +27,13 @@ the generator, rerun it and commit both.
 
 Sign-off builds the testbench with ``verilator --binary --timing`` and
 runs it once per entry of the bench's ``plusargs`` in ``design.json``, from
-the repository root, with ``+period_ns=1`` added last. To run a case
+the repository root, with ``+period_ns=1`` added last. The sign-off takes
+twelve such runs at most, so the restarts run stands in
+``signoff/tlc.shared.toml`` as an extra bench run instead. Sign-off runs it
+only inside its coverage and mutants checks, and ``tests/restarts/run.sh``
+(``make restarts``) gives it a verdict of its own. Its ``--self-test``
+builds the testbench on a copy of the RTL that clears the tap lines at
+edge 11 of a restart slot and requires the run to fail there. To run a case
 yourself, build the testbench from the root with the RTL, the macro models
 and the kit cell models, then run it:
 
@@ -188,6 +194,11 @@ Run                    What it covers                                  Finding o
                        as a cleaned sample is due. It has no case
                        files, because its cleaned samples equal the
                        RX samples
+``+test=restarts``     a full-scale RX sample, and so a large error,   update of a slot in which a delay or an
+                       in the slot where a rewritten delay, a new      NCO word takes effect, set saved at a
+                       delay, a hop away, a hop back and a rewritten   hop with its own slot's update
+                       NCO word take effect, then a return to the
+                       group left at the hop back
 =====================  ==============================================  ======================================
 
 The hops run plays its case twice. The second pass begins with a reset
@@ -209,7 +220,13 @@ both directions. For the step case, the generator runs the model once more
 for each chain with that chain's fifth-order term held at zero, and at
 least one checked cycle must differ. The normalized step at step 4 must
 also stay below its ceiling in at least 50 of the 71 slots after the step
-change.
+change. For the restarts case, the generator runs the model once for each
+of its five restart slots with that slot's u(n) held at zero, at 2 and at
+3 lanes, and at least one cleaned sample must differ each time. At 2 lanes
+31 to 137 samples differ for each slot, by up to 291 to 488 LSB. On commit
+9a43aa5 the restarts run passes (276 samples compared in 4,447
+``clk_div4`` cycles). The RTL before it, which cleared the tap lines at
+edge 11, fails this run and the delay, hops, nco and step runs.
 
 The fifth-order term reaches the pins only through coefficient changes of
 a few thousand LSB, so whether a case shows it depends on its random
@@ -220,25 +237,10 @@ the case, keep the check passing with a new seed rather than lowering it.
 Rules where the specification leaves room
 -----------------------------------------
 
-The model follows these rules, and the cases are built so that the last
-two never arise in a compared sample.
-
-* The tap lines are cleared at the start of the slot in which an NCO word
-  or a reference delay takes effect, before that slot's pass. The pass
-  therefore uses zero for both u(m) and u(m + 1), and the update with e(m)
-  adds nothing.
-* Reference samples 0 and 1 of slot s0 are the values in the ``clk_div4``
-  cycle of the first sample, as the sample numbering gives, although that
-  sample is captured only at the end of the cycle.
-* A configuration word in the first ``clk_div4`` cycle of a slot belongs to
-  the packet of the next slot. The cases send none.
-* A packet directly before a missing sample would take effect in the slot
-  after the packet by the specification and in the slot of the next sample
-  by the interface description. The cases send none.
-* After a ``div_sync`` pulse with another phase during traffic, a slot is
-  longer than 64 core cycles, which the specification does not cover. The
-  testbench then checks that every sample still gives one cleaned sample 2
-  ``clk_div4`` cycles later, but not its value, until the next reset.
+After a ``div_sync`` pulse with another phase during traffic, a slot is
+longer than 64 core cycles, which the specification does not cover. The
+testbench then checks that every sample still gives one cleaned sample 2
+``clk_div4`` cycles later, but not its value, until the next reset.
 
 Model checks
 ------------
