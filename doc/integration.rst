@@ -9,12 +9,13 @@ that have the same phase. The pulse ``div_sync`` sets that phase. The
 ports and their functions are listed in the interface description
 (Transmit leakage canceller interface, section Ports).
 
-The figures in the text come from the closing run of commit 8e5ee3a
-(``runs/closing.rst``) and from the RTL, which is unchanged since the RTL
-freeze at 45f98b0. The scan section comes from the one-call run of 922c653
-(``runs/one_call.rst``), which repairs hold and slew in the flow and stitches
-the chains again after the clock tree. The generated timing tables name the
-views and the commit that they are read from.
+The figures in the text come from the release 1.3 one call of commit
+9a43aa5 (``runs/release_1_3/README.rst``, Fourth one call) and from the RTL
+of that commit. ``doc/integration_figures.sh`` reads the cells, the SRAM
+clock gates, the ``div_sync`` path and timing and the scan chains from
+that call's final database, and ``tests/clock_report`` gives the clock
+arrivals. The generated timing tables name the views and the commit that
+they are read from.
 
 Release 1.2
 -----------
@@ -32,9 +33,17 @@ budgets, clocks, latency and throughput.
 
 Release 1.3 is a new implementation of the same block from sources that
 hold the clear-stored-sets change, with each SRAM clock pin behind a clock
-gate of its own. Its pins, pin order and outline are to equal release
-1.2's (``make compare-abstract``), and its hand-off views come from its
-own final database (``build/tlc/views``).
+gate of its own. Its pins, pin order and outline equal release 1.2's
+(``make compare-abstract``), and its hand-off views come from its own
+final database (``build/tlc/views``).
+
+Release 1.3 also keeps the update of a slot in which a reference delay or
+an NCO word takes effect. Releases 1.1 and 1.2 updated that slot with zero
+regressors, so its error was lost, and a hop with an NCO word saved the
+old group's set without it. From such a slot on, the cleaned samples of
+release 1.3 therefore differ from those of the earlier releases, as the
+specification gives them (section Delay buffer). No port, latency or
+throughput figure changes.
 
 Clock root and dividers
 -----------------------
@@ -61,39 +70,61 @@ the ``clk_core`` register tree (Design review, finding R3).
 
 The clocks pass these cells before their trees:
 
-========================  ========================  ==============================================================
-Instance                  Cell                      Drives
-========================  ========================  ==============================================================
-``input400``              ``BUFx2_ASAP7_75t_L``     the ``scan_clk`` input of the root multiplexer
-``u_root_mux.u_cell``     ``AO22x2_ASAP7_75t_SL``   ``clock_root_divider`` and ``clock_root_tree``
-``clock_root_divider``    ``BUFx16f_ASAP7_75t_SL``  the ``phase`` and ``count`` flip-flops, and the ``clk_root``
-                                                    input of both divided-clock multiplexers
-``clock_root_tree``       ``BUFx16f_ASAP7_75t_SL``  the ``clk_core`` tree
-``clock_div2_mux_tree``   ``BUFx16f_ASAP7_75t_SL``  the ``clk_div2`` tree, from ``u_div2_mux.u_cell``
-``clock_div4_mux_tree``   ``BUFx24_ASAP7_75t_SL``   the ``clk_div4`` tree, from ``u_div4_mux.u_cell``
-========================  ========================  ==============================================================
+===============================  ========================  ==============================================================
+Instance                         Cell                      Drives
+===============================  ========================  ==============================================================
+``input400``                     ``BUFx2_ASAP7_75t_L``     the ``scan_clk`` input of the root multiplexer
+``u_root_mux.u_cell``            ``AO22x2_ASAP7_75t_SL``   ``clock_root_divider`` and ``clock_root_tree``
+``clock_root_divider``           ``BUFx16f_ASAP7_75t_SL``  the ``phase`` and ``count`` flip-flops, and the ``clk_root``
+                                                           input of both divided-clock multiplexers, each through one
+                                                           test delay cell (``clock_test_delay_div*_mux_0``,
+                                                           ``HB3xp67_ASAP7_75t_SL``)
+``clock_root_tree``              ``BUFx16f_ASAP7_75t_SL``  the ``clk_core`` tree
+``clock_div2_mux_tree``          ``BUFx16f_ASAP7_75t_SL``  the ``clk_div2`` tree, from ``u_div2_mux.u_cell``
+``clock_div4_root_delay_08964``  ``BUFx4_ASAP7_75t_L``     ``clock_div4_root_delay_18965``, from ``u_div4_mux.u_cell``
+``clock_div4_root_delay_18965``  ``BUFx4_ASAP7_75t_L``     ``clock_div4_mux_tree``
+``clock_div4_mux_tree``          ``BUFx24_ASAP7_75t_SL``   the ``clk_div4`` tree
+===============================  ========================  ==============================================================
 
 The three multiplexers and the four flip-flops on the root net are placed
-FIRM in the first row beside the ``clk_core`` pin, and the four buffers in
-the two rows above them. The tree buffers, the clock gates
-(``ICGx1_ASAP7_75t_SL``) and the divider's cells are SLVT cells. Three
-kinds of LVT cell remain on the clock paths: the ``scan_clk`` input buffer,
-the ``INVx1_ASAP7_75t_L`` that turns the inverting output of ``count[1]``
-into the ``clk_div4`` input of its multiplexer, and the crossing delay
-buffers described below.
+FIRM in row 1 beside the ``clk_core`` pin, and the buffers in the rows
+from 0 to 6 around them. The tree buffers, the clock gates
+(``ICGx1_ASAP7_75t_SL`` on the registers, ``ICGx8DC_ASAP7_75t_SL`` at the
+SRAM pins), the test delay cells, the divider's cells and the
+``INVx1_ASAP7_75t_SL`` that turns the inverting output of ``count[1]``
+into the ``clk_div4`` input of its multiplexer are SLVT cells. Two kinds
+of LVT cell remain on the clock paths: the ``scan_clk`` input buffer and
+the two ``clk_div4`` root delay buffers.
 
-Each SRAM clock pin is a sink of the register tree of its clock. A
-``BUFx16f_ASAP7_75t_SL`` beside the pins (``sram_clock_*``) drives them, and
-a second buffer (``sram_clock_*_feed``) drives that one from beside the
-tree buffer one level above the nearest register leaf. The SRAMs are
-therefore clocked about as late as the registers around them. The delay
-RAM has one such pair on each of its two clocks.
+Each SRAM clock pin is a sink of the register tree of its clock, through
+a clock gate of its own (``u_*gate.u_cell``, ``ICGx8DC_ASAP7_75t_SL``)
+beside the pin, which opens only in the cycles in which the port is
+accessed. A ``BUFx12_ASAP7_75t_SL`` (``sram_clock_*_feed``) takes the
+macro's gates from a net above the nearest register leaf in the tree, with
+one or two repeaters (``*_feed_repeater_*``) on a long feed, to make up
+for the delay of the gate. The two ports of an active RAM share one feed,
+and the delay RAM has one feed on each of its two clocks:
+
+=========================================  ============  ==========
+SRAM clock pin                             Clock         Feed cells
+=========================================  ============  ==========
+``g_lane[0].u_lane.u_active`` wclk, rclk   ``clk_core``  1
+``g_lane[0].u_lane.u_store_even`` clk      ``clk_core``  2
+``g_lane[0].u_lane.u_store_odd`` clk       ``clk_core``  2
+``g_lane[1].u_lane.u_active`` wclk, rclk   ``clk_core``  2
+``g_lane[1].u_lane.u_store_even`` clk      ``clk_core``  3
+``g_lane[1].u_lane.u_store_odd`` clk       ``clk_core``  3
+``u_delay.u_ram`` rclk                     ``clk_core``  2
+``u_delay.u_ram`` wclk                     ``clk_div2``  1
+=========================================  ============  ==========
 
 The three trees are not padded to each other. The divided trees start
-behind the divider and end later than the ``clk_core`` tree, so the
-``clk_core`` registers on cross-domain paths are clocked later than the
-other ``clk_core`` registers instead. In the closing run 97 such registers
-sit behind 14 delay buffers (``crossing_delay_*``, ``BUFx4_ASAP7_75t_L``).
+behind the divider and end later than the ``clk_core`` tree. The flow can
+clock the ``clk_core`` registers on cross-domain paths later through
+crossing delay buffers, up to a ceiling of 330 ps on the tree stage's
+estimate. In this layout a buffer would have put those registers over that
+ceiling, so the flow added none, and every ``clk_core`` register hangs on
+the ``clk_core`` tree alone.
 
 Change ``test_mode`` only while ``clk_core`` and ``scan_clk`` are both
 stopped. The select is not synchronized, so a change while the clocks run
@@ -113,25 +144,28 @@ rises. ``rst_n`` must be low for at least 80 ``clk_core`` cycles, which
 always holds such a pulse.
 
 ``div_sync`` has an input budget of 0.4 ns after the mean ``clk_core``
-arrival at the block's registers, with a minimum of 0. It passes the input
-buffer ``input322`` and three hold buffers (``hold*``), all
-``BUFx2_ASAP7_75t_L``, to ``u_clocks.sync_captured``. That flip-flop is
-clocked from a leaf of the ``clk_core`` register tree, so its clock arrives
-with the other ``clk_core`` registers. The sign-off of the closing run
-measures, in ps from the ``clk_core`` pin:
+arrival at the block's registers, with a minimum of 0. It passes three hold
+buffers, the input buffer ``input322`` and one more hold buffer, in that
+order and all ``BUFx2_ASAP7_75t_L``, to ``u_clocks.sync_captured``. That
+flip-flop is clocked from a leaf of the ``clk_core`` register tree, so its
+clock arrives with the other ``clk_core`` registers. In ps from the
+``clk_core`` pin:
 
 ======  =================  =================  ==========  ===========  ==========
 Corner  ``sync_captured``  ``clk_core`` mean  Difference  Setup slack  Hold slack
 ======  =================  =================  ==========  ===========  ==========
-SS      257.2              250.1              +7.1        391.9        51.9
-TT      201.7              194.1              +7.6        444.8        29.2
-FF      171.9              163.9              +7.9        475.2        16.7
+SS      273.6              260.3              +13.2       389.1        54.2
+TT      212.2              202.0              +10.2       440.8        29.7
+FF      178.9              170.5              +8.4        471.6        19.5
 ======  =================  =================  ==========  ===========  ==========
 
-The mean is that of the ``clk_core`` registers, from which the port
-budgets count. Sign-off allows a port register 50 ps from it, and the
-flip-flop passes at every corner. The slacks are those of the path from
-``div_sync`` to the flip-flop with the budget of the constraints.
+The arrivals lie midway between the early and the late latency, as the
+port budgets and the sign-off's port register check take them, and the
+mean is that of the 6,887 ``clk_core`` registers. Sign-off allows a port
+register 50 ps from it, and the flip-flop passes at every corner. The
+slacks are those of the path from ``div_sync`` to the flip-flop with the
+budget of the constraints and the 5% derate, with the sign-off's
+extraction of each corner.
 
 The divider loads its phase counter at E0 + 1 from every captured pulse.
 What it does with a pulse that is late, long or missing follows from
@@ -184,22 +218,22 @@ Divided clock phase
 The divided clocks start at the ``count`` flip-flops on the root net and
 reach their registers through their own trees, which end later than the
 ``clk_core`` tree. The project's clock report (``tests/clock_report``) on
-the final database of the closing run gives these late rise arrivals from
-the ``clk_core`` pin, with the 5% late derate, in ps:
+the final database of 9a43aa5 gives these late rise arrivals from the
+``clk_core`` pin, with the 5% late derate, in ps:
 
 ==============  =====  =====================  =====================  =====================
 Domain          Sinks  SS min / mean / max    TT min / mean / max    FF min / mean / max
 ==============  =====  =====================  =====================  =====================
-``clk_core``    6891   255.5 / 270.9 / 321.4  196.7 / 209.5 / 252.0  164.6 / 176.6 / 218.8
-``clk_div2``    2805   349.5 / 368.9 / 402.8  267.0 / 282.7 / 308.8  222.1 / 236.0 / 257.6
-``clk_div4``    212    347.9 / 350.5 / 354.0  252.3 / 254.8 / 257.8  200.5 / 202.8 / 205.6
-divider         4      56.5 / 56.5 / 56.6     42.1 / 42.2 / 42.3     34.7 / 34.8 / 34.9
+``clk_core``    6892   258.2 / 281.3 / 315.8  199.1 / 217.6 / 249.1  167.0 / 183.4 / 213.6
+``clk_div2``    2805   325.1 / 364.8 / 385.6  248.1 / 280.0 / 301.8  206.0 / 234.1 / 257.0
+``clk_div4``    214    323.3 / 327.3 / 334.4  244.0 / 247.9 / 253.9  200.2 / 204.1 / 209.7
+divider         4      56.8 / 57.0 / 57.1     42.6 / 42.8 / 42.9     35.2 / 35.4 / 35.5
 ==============  =====  =====================  =====================  =====================
 
 The sinks include the SRAM clock pins, and the ``clk_core`` row includes
 ``sync_captured``. The divider row holds the four ``phase`` and ``count``
 flip-flops on the root net. At SS the ``clk_div2`` and ``clk_div4`` means
-lie 98.0 and 79.6 ps after the ``clk_core`` mean. Each port budget counts
+lie 83.5 and 46.0 ps after the ``clk_core`` mean. Each port budget counts
 from the mean arrival of its clock at the block's registers as the
 sign-off measures it, which is not exactly the mean of this report.
 
@@ -292,28 +326,28 @@ chain with an odd number of flip-flops inverts. Within a chain, the flow
 walks one clock leaf's flip-flops before it moves to the next leaf, with
 the leaves in placement order, so the order of the flip-flops follows the
 clock tree and not the RTL. The chain trace of
-``tests/scan_shift/scan_chains.py`` on the final netlist of 922c653 gives
+``tests/scan_shift/scan_chains.py`` on the final netlist of 9a43aa5 gives
 the table below.
 
 =====  ============  ===========  ==========
 Chain  Domain        Flip-flops   Inverting
 =====  ============  ===========  ==========
-0      ``clk_div2``  1401         yes
-1      ``clk_div4``  210          no
-2      ``clk_core``  1375         yes
-3      ``clk_core``  1376         no
-4      ``clk_div2``  1401         yes
-5      ``clk_core``  1376         no
-6      ``clk_core``  1376         no
-7      ``clk_core``  1376         no
+0      ``clk_div2``  1,401        yes
+1      ``clk_div4``  212          no
+2      ``clk_core``  1,376        no
+3      ``clk_div2``  1,401        yes
+4      ``clk_core``  1,376        no
+5      ``clk_core``  1,376        no
+6      ``clk_core``  1,376        no
+7      ``clk_core``  1,376        no
 =====  ============  ===========  ==========
 
 The flow repairs hold in shift mode after the clock tree and after global
-routing. The first hop of each chain has its delay cells beside its
-``scan_in`` buffer, at the block's edge, so ``scan_in`` needs no delay
-outside the block. The sign-off of 922c653 (``runs/one_call.rst``) gives a
-worst shift hold slack of +5.8 ps at SS, +9.6 ps at TT and +8.6 ps at FF
-over every endpoint, ``scan_in`` included. The ``D`` endpoints are timed
+routing. The first hop of each chain has its delay cells beside the
+chain's first flip-flop, so ``scan_in`` needs no delay outside the block.
+The sign-off of 9a43aa5 gives a worst shift hold slack of +24.8 ps at SS,
++13.9 ps at TT and +5.7 ps at FF over every endpoint, ``scan_in``
+included. The ``D`` endpoints are timed
 in shift too, although a flip-flop does not capture ``D`` while ``scan_en``
 is high, and they pass as well.
 

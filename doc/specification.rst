@@ -759,7 +759,7 @@ The sign-off's power check times the routed block at TT with the activity
 of the sustained workload and adds the same fixed macro power. Release 1.2
 drew 66.2 mW, broken down as below by ``flow/report_power.py`` from that
 check's own tables (``runs/power_1_2.rst``, the one call at 43fc959), and
-release 1.3 drew 44.2 mW (``runs/release_1_3``, the one call at 3d1e78e). Every
+release 1.3 drew 44.3 mW (``runs/release_1_3``, the one call at 9a43aa5). Every
 SRAM figure rests on the kit's typical-only SRAM models and on the fixed
 figure, so it is an estimate.
 
@@ -769,14 +769,14 @@ Group                                    Release 1.2 (mW)  Release 1.3 (mW)
 SRAM clock pins (10 pins)                25.56 (ungated)   4.11 (gated)
 SRAM other pins and leakage              0.91              0.91
 SRAM fixed macro power                   18.00             18.00
-Clock-tree buffers and inverters         5.11              4.70
-Clock gates, divider and multiplexers    0.06              0.11
+Clock-tree buffers and inverters         5.11              4.81
+Clock gates, divider and multiplexers    0.06              0.10
 Register clock pins                      5.16              5.16
-Registers, other pins                    1.91              1.91
-Combinational logic                      8.95              8.97
+Registers, other pins                    1.91              1.93
+Combinational logic                      8.95              9.03
 Hold cells                               0.41              0.15
 Standard-cell leakage                    0.15              0.15
-Total                                    66.23             44.16
+Total                                    66.23             44.34
 =======================================  ================  ================
 
 Each SRAM clock pin costs 1.345 pJ per rise and per fall, whatever its
@@ -794,7 +794,7 @@ Scan
 All flip-flops but the reset synchronizers and the five divider flip-flops
 are scan flip-flops, stitched by location into 8 chains. Each chain lies
 in one clock domain: five of about 1,376 flip-flops on ``clk_core``, two of
-about 1,401 on ``clk_div2`` and one of 210 on ``clk_div4``. Four of the divider flip-flops run on the root net ahead of the
+about 1,401 on ``clk_div2`` and one of 212 on ``clk_div4``. Four of the divider flip-flops run on the root net ahead of the
 trees, so a chain through them would need a tree's delay of hold buffers,
 and test mode bypasses the divider anyway. No chain crosses a clock
 domain, so no lockup latch is needed. The three registers that release 1.2

@@ -66,6 +66,10 @@ d87557d     sign-off      8          +12.5     0.00      +7.3 (FF)   0         0
 3d1e78e     detail route  8          -4.3      not read  +7.3 (FF)   0         0          not read    ``release_1_3``
 3d1e78e     ECO           8          +12.5     not read  +7.3 (FF)   0         0          not read    ``release_1_3``
 3d1e78e     sign-off      8          +12.5     0.00      +7.3 (FF)   0         0          13,275      ``release_1_3``
+9a43aa5     global route  8          -15.8     not read  met         0         not run    not read    ``release_1_3``
+9a43aa5     detail route  8          +7.2      not read  -20.6 (FF)  0         0          not read    ``release_1_3``
+9a43aa5     ECO           8          +7.2      not read  +5.7 (FF)   0         0          not read    ``release_1_3``
+9a43aa5     sign-off      8          +7.2      0.00      +5.7 (FF)   0         0          13,315      ``release_1_3``
 ==========  ============  =========  ========  ========  ==========  ========  =========  ==========  ========================
 
 Placement rows have ideal clocks. From the clock tree on, clocks are
@@ -139,3 +143,12 @@ of its input with both corners loaded; its hold figures are the
 functional mode's at FF, and shift mode's equals them (+7.3 ps). Its
 figures in these columns equal the d87557d trial's, which ran the same
 clock and ECO scripts from the second call's placed database.
+
+The 9a43aa5 rows come from the fourth one call, ``make signoff
+SIGNOFF_ARGS=--record`` from an empty folder, which ended ``SIGNOFF PASS
+tlc`` with every project script passing and is release 1.3
+(``release_1_3``, Fourth one call). Its global-route row is the repair's
+final line on the global routes. Its detail-route row is the ECO stage's
+timing of its input with both corners loaded, and its hold figure there is
+the shift mode's at FF (the functional mode's was -2.2 ps); after the
+ECO both modes have +5.7 ps at FF.
