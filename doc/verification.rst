@@ -572,5 +572,21 @@ with the same five survivors. The scan shift simulation (``--full``)
 passed on all 8 chains, and the scan capture simulation matched 19,724
 captured bits of 9,894 flip-flops against the RTL, with 64 bits that the
 RTL leaves undefined and so were not compared (the first call compared
-19,788); which flip-flops hold those 64 bits was not listed. Release 1.3
-is not signed off, since two view checks failed on five pin positions.
+19,788); which flip-flops hold those 64 bits was not listed. Two view
+checks failed there on five pin positions.
+
+On the routed gates of the fourth one call (commit 9a43aa5,
+``runs/release_1_3``), which holds the restart slot's update and signs
+release 1.3 off, the sign-off ran the bench 15 of 15, the gate simulation
+24 of 24, coverage at 100% of lines and branches with the restarts run
+among the extra runs, and the mutant draw at 28 of 30 (93.3%) and 17 of
+20 in control logic (85%), with the same five survivors. The scan shift
+simulation (``--full``) passed on all 8 chains, the scan capture
+simulation matched 19,724 captured bits with the same 64 undefined by the
+RTL, and ``tests/restarts`` passed after the sign-off. The sign-off's gate
+simulation ran the twelve runs of ``design.json`` (24 items) and not the
+restarts run. After the call, the restarts run was started by hand with
+the gate simulation's own testbench build of the final netlist, with
+``+verilator+rand+reset+2`` at seeds 1 and 2 and with
+``+verilator+rand+reset+1``, and passed each time (276 cleaned samples
+compared). It was not run on the synthesized netlist.
